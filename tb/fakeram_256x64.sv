@@ -12,7 +12,7 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [0:255];
-  logic [63:0] fault_mask;
+  logic [63:0] fault_mask = '0;
   string       path;
 
   // Fault injection

@@ -15,7 +15,7 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [0:127];
-  logic [63:0] fault_mask;
+  logic [63:0] fault_mask = '0;
   string       path;
 
   // Fault injection
