@@ -194,6 +194,12 @@ CORE_READY     The core is out of reset and its clear pass has finished
 ``irq`` = (TILE_IRQ and TILE_IE) or (BIST_IRQ and BIST_IE). Writing 1 to
 TILE_IRQ or BIST_IRQ clears it. A set that coincides with the clear wins.
 
+Every end of a BIST request rewrites BIST_PASS, BIST_FAIL, BIST_REFUSED and
+BIST_MAP. A refused or aborted request leaves BIST_PASS, BIST_FAIL and
+BIST_MAP at 0. A hardware clear of ARM or BIST_REQ wins over a software write
+of 1 in the same cycle, so software must read ARM as 0 before it arms the
+next set, and BIST_REQ as 0 before it requests BIST again.
+
 2.3 Taking a configuration set
 ------------------------------
 
