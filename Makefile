@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile : flow, views, bench, CI and sign-off of Mastic-DPR
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME     ?= /opt/orfs/flow
+SIGNOFF       ?= signoff
+LEVELS        := dpr_partition mastic_dpr
+MACROS        := fakeram_256x64 fakeregfile_128x64
+
+# Cores for checks and sign-off runs; the flow pins its own in flow/.
+CHECK_CORES   ?= 4
+CI_CHECKS     ?= lock,design,bench
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME)
+results = build/flow/$(1)/results
+
+.PHONY: help
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | route-LEVEL | finish-LEVEL"
+	@echo "make macro-libs | abstract-LEVEL | views | bench | early-LEVEL | check-placed-LEVEL"
+	@echo "make ci | signoff        LEVEL is one of: $(LEVELS)"
+
+# ----------------------------------------------------------------------------
+# Macro Liberty without power tables
+# ----------------------------------------------------------------------------
+
+.PHONY: macro-libs
+macro-libs:
+	tclsh flow/common/macro_liberty.tcl build/views/lib $(MACROS)
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+STAGES := synth floorplan place cts route finish
+
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): macro-libs $(if $(filter mastic_dpr,$(2)),$(if $(filter-out synth,$(1)),abstract-dpr_partition))
+	$$(call orfs,$(2)) $(1)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(level)))))
+
+# One session for each corner: with several loaded, write_timing_model gives
+# the fast view the slow clock-to-output and hides hold misses at the top.
+.PHONY: $(LEVELS:%=abstract-%)
+$(LEVELS:%=abstract-%): abstract-%: finish-%
+	$(call orfs,$*) do-generate_abstract CORNERS=slow
+	$(call orfs,$*) do-generate_abstract CORNERS=fast
+	$(call orfs,$*) do-generate_abstract CORNERS=typ \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views $(LEVELS:%=views-%)
+views: $(LEVELS:%=views-%)
+
+$(LEVELS:%=views-%): views-%: abstract-%
+	mkdir -p build/views/$*
+	cp $(call results,$*)/6_final.gds  build/views/$*/$*.gds
+	cp $(call results,$*)/6_final.v    build/views/$*/$*.v
+	cp $(call results,$*)/6_final.spef build/views/$*/$*.spef
+	cp $(call results,$*)/$*.lef       build/views/$*/$*.lef
+	for corner in slow typ fast; do \
+	  cp $(call results,$*)/$*_$$corner.lib build/views/$*/$*_$$corner.lib; \
+	done
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/views/$*/
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: bench
+bench: macro-libs
+	$(SIGNOFF) run signoff/mastic_dpr.toml --only design,bench -j $(CHECK_CORES) \
+	  --out build/signoff_bench
+
+# The partition is judged on its placed database, the top on its netlist.
+early_input_dpr_partition := $(call results,dpr_partition)/3_place.odb
+early_input_mastic_dpr    := $(call results,mastic_dpr)/1_2_yosys.v
+
+.PHONY: $(LEVELS:%=early-%)
+$(LEVELS:%=early-%): early-%: macro-libs
+	$(SIGNOFF) run signoff/$*.toml --early $(early_input_$*) -j $(CHECK_CORES) \
+	  --out build/signoff_early_$*
+
+async_inputs_mastic_dpr := rst_n ctl_rst_n
+
+.PHONY: $(LEVELS:%=check-placed-%)
+$(LEVELS:%=check-placed-%): check-placed-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed NUM_CORES=$(CHECK_CORES) \
+	  CHECK_ODB=$(CURDIR)/$(call results,$*)/3_place.odb \
+	  CHECK_SDC=$(CURDIR)/constraints/$*.flow.sdc \
+	  CHECK_ASYNC_INPUTS="$(async_inputs_$*)"
+
+.PHONY: $(LEVELS:%=check-floorplan-%)
+$(LEVELS:%=check-floorplan-%): check-floorplan-%:
+	python3 scripts/check_floorplan.py $*
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# Each step leaves a .pass or .fail mark and a log in build/ci, so that one
+# failure does not hide the others.
+ci_step = if $(2) >build/ci/$(1).log 2>&1; then \
+            touch build/ci/$(1).pass; echo "ci: $(1) passed"; \
+          else \
+            touch build/ci/$(1).fail; echo "ci: $(1) FAILED (build/ci/$(1).log)"; \
+            tail -n 15 build/ci/$(1).log; \
+          fi
+
+.PHONY: ci ci-function-dpr_partition ci-function-mastic_dpr ci-flow
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory macro-libs
+	$(MAKE) --no-print-directory -j 3 ci-function-dpr_partition ci-function-mastic_dpr ci-flow
+	@passed=$$(ls build/ci | grep -c '\.pass$$' || true); \
+	failed=$$(ls build/ci | grep -c '\.fail$$' || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
+
+ci-function-dpr_partition ci-function-mastic_dpr: ci-function-%:
+	@$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j 3 --out build/signoff_ci_$*)
+
+ci-flow:
+	@$(call ci_step,place-dpr_partition,$(MAKE) --no-print-directory place-dpr_partition)
+	@$(call ci_step,check-placed-dpr_partition,$(MAKE) --no-print-directory check-placed-dpr_partition)
+	@$(call ci_step,check-floorplan-dpr_partition,$(MAKE) --no-print-directory check-floorplan-dpr_partition)
+	@$(call ci_step,early-dpr_partition,$(MAKE) --no-print-directory early-dpr_partition)
+	@$(call ci_step,synth-mastic_dpr,$(MAKE) --no-print-directory synth-mastic_dpr)
+	@$(call ci_step,early-mastic_dpr,$(MAKE) --no-print-directory early-mastic_dpr)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks beside the sign-off command
+OWN_CHECKS := scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh
+
+.PHONY: signoff $(LEVELS:%=signoff-%) own-checks
+signoff: signoff-dpr_partition signoff-mastic_dpr own-checks
+
+signoff-dpr_partition: views-dpr_partition
+	$(SIGNOFF) run signoff/dpr_partition.toml -j $(CHECK_CORES)
+
+# The top's levels check reads the partition's own sign-off run.
+signoff-mastic_dpr: signoff-dpr_partition views-mastic_dpr
+	$(SIGNOFF) run signoff/mastic_dpr.toml -j $(CHECK_CORES)
+
+own-checks: views
+	for check in $(OWN_CHECKS); do \
+	  test -x $$check || { echo "$$check does not exist"; exit 1; }; \
+	  $$check; \
+	done
