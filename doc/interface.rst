@@ -306,20 +306,26 @@ the pixel hold ``(rho_o, var_o, c_o)`` and the update carry
 - Otherwise ``d = rho_n - rho_o`` (signed) and ``S = var_o + var_n``. The two
   agree when ``d * d <= S << 8``, that is when they lie within two standard
   deviations of their summed variance.
-- When they agree, the fused pixel is formed in gain form:
+- When they agree, the fused pixel is formed in gain form. The gain
+  ``k = var_o / (var_o + var_n)`` is read from a table indexed by the
+  difference of the two variances' log2 codes, so that no multiply or
+  reciprocal lies between the old pixel and the gain:
 
-  - ``e = msb(S)`` and ``m = (S << 6) >> e``, so that ``64 <= m <= 127``
-  - ``r = floor(2^20 / m)``
-  - ``k = min((var_o * r) >> (e - 1), 32768)``
-  - ``rho_f = rho_o + ((k * d) >>> 15)``
-  - ``var_f = max(1, (k * var_n) >> 15)``
+  - ``L(v) = 8 * msb(v) + ((v << 3) >> msb(v)) - 8`` for ``v >= 1``, a
+    log2 code in eighths of an octave
+  - ``delta = min(63, max(-64, L(var_o) - L(var_n)))``
+  - ``k = K[delta + 64]`` with
+    ``K[i] = floor(1024 / (1 + 2^((64 - i) / 8)) + 0.5)`` for i = 0 to 127
+    (K[0] = 4, K[64] = 512, K[127] = 1020)
+  - ``rho_f = rho_o + ((k * d) >>> 10)``
+  - ``var_f = max(1, (k * var_n) >> 10)``
   - ``c_f = min(3, c_o + c_n)``
 
 - When they disagree, the nearer depth stays: the pixel becomes the update
   if ``rho_n > rho_o`` and is left unchanged otherwise.
 
-Every variance that the block writes is at least 1, so ``S >= 2`` and
-``e >= 1``.
+Every variance that the block writes is at least 1, so both log2 codes are
+defined. A variance of 0 in a record is raised to 1 by the warp.
 
 4.3 Regularizer
 ---------------
