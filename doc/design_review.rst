@@ -33,7 +33,9 @@ The table lists every finding in the order in which it was raised.
        fuse pipelined over more than two stages stalls the scatter.
      - The merge loop closes in the two cycles between dependent issues,
        update-only terms are computed before the hazard check, and the
-       fuse uses a table reciprocal of the summed variance in gain form.
+       fuse takes its gain from a table indexed by the difference of the
+       variances' log2 codes, since a reciprocal table and multiply in the
+       loop missed the two cycles by about 250 ps at SS.
      - ``test=hazards`` (same pixel and same word at minimum spacing,
        checked against the model with no ingress stall)
    * - R2

@@ -16,7 +16,7 @@ package dpr_pkg;
   localparam int WARP_LATENCY     = 21;
 
   // Regularizer, start to first pixel at its own ports
-  localparam int REG_LATENCY      = 24;
+  localparam int REG_LATENCY      = 25;
 
   // Configuration words
   localparam int CFG_WORDS        = 10;
