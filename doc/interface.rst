@@ -358,8 +358,10 @@ The ingress buffer holds 128 beats with their ``s_axis_tlast``. The block
 accepts beats whenever the buffer has room, including during the drain of
 the previous tile and before a set is armed. ``s_axis_tready`` is 0 while the
 core is in reset, during the clear pass that follows a core reset or BIST,
-and while BIST runs. Every beat that is accepted is processed, unless a core
-reset aborts it.
+and while BIST runs. ``s_axis_tready`` is 1 in a cycle only if the buffer
+held at most 125 beats in the previous cycle, counting the beat in the input
+register. Every beat that is accepted is processed, unless a core reset
+aborts it.
 
 5.2 Scatter
 -----------
@@ -403,9 +405,12 @@ Quantity                                  Cycles     Notes
 ========================================= ========== ============================
 L_DRAIN: end of scatter to first egress   see 7.1    cycles of ``clk``
 beat
-Bank read to egress of the pixel          at most 20 in lock-step in all four
-                                                     partitions
+Macro read of the word holding a pixel's  at most 20 in lock-step in all four
+centre to the egress beat of that pixel              partitions
 ========================================= ========== ============================
+
+The end of scatter is the first cycle in which the top sees all four
+partitions' end markers retired with no write pending.
 
 6. Resets
 =========
@@ -472,7 +477,8 @@ Writing BIST_REQ while the block is idle (no tile in scatter or drain, no set
 held and the ingress buffer empty) starts a March C- test of all 20 macros:
 the 16 banks and the four ingress buffer macros. ``s_axis_tready`` is 0 from
 the request until BIST and the clear pass that follows it have ended. A
-request while the block is not idle is refused: BIST_REQ clears and
+refused request also holds ``s_axis_tready`` at 0 for up to five cycles
+while it is checked. A request while the block is not idle is refused: BIST_REQ clears and
 BIST_REFUSED and BIST_IRQ set. When BIST ends, BIST_PASS or BIST_FAIL sets,
 BIST_MAP shows each failing macro, and BIST_IRQ sets.
 
@@ -482,5 +488,5 @@ BIST_MAP shows each failing macro, and BIST_IRQ sets.
 =========== =======
 Quantity    Value
 =========== =======
-L_DRAIN     TBD
+L_DRAIN     31
 =========== =======

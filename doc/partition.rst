@@ -27,14 +27,15 @@ and output flop included.
 =============== =============================================================
 Constant        Meaning
 =============== =============================================================
-L_WARP          cycles from ``rec_*`` at the pins to the lane's
+L_WARP          33 cycles from ``rec_*`` at the pins to the lane's
                 ``upd_out_*`` at the pins, the same for every record
-UPD_IN_CREDITS  entries of the update input FIFO; the top starts with this
-                many credits after reset
-L_PART          cycles from ``drain_start`` at the pin to the first
+UPD_IN_CREDITS  8 entries of the update input FIFO; the top starts with
+                this many credits after reset
+L_PART          27 cycles from ``drain_start`` at the pin to the first
                 ``pix_valid`` at the pin
-HALO_TOP        exactly 2 top flops between ``halo_*_out`` pins of one
+HALO_TOP        exactly 2 top flops between ``halo_*`` output pins of one
                 partition and ``halo_from_*`` pins of its neighbour
+BANK_READ       3 cycles from a bank request to its registered read data
 =============== =============================================================
 
 2. Ports
@@ -125,8 +126,10 @@ Drain. The top raises ``drain_start`` when all four ``marker_done`` are 1.
 later, in raster order of the quarter (row 0 columns 0 to 31, then row 1 and
 so on).
 
-Halo. During the drain each partition sends, once per row, the column 0 and
-column 31 pixels of a later row to its neighbours at fixed cycles. The
+Halo. During row y of the drain each partition reads its column 31 word of
+row y+2 at column 2 and its column 0 word at column 29, and sends each pixel
+to its neighbour at a fixed cycle after the read. The link must take exactly
+HALO_TOP flops plus the two boundary flops. The
 receiver takes each word at the matching fixed cycle and stores 0 when the
 valid bit is 0, so the tied-off inputs of the outer partitions read as
 invalid pixels.

@@ -128,11 +128,27 @@ module dpr_merge_unit #(
     end
   end
 
+  // The update's own log2 variance code is formed at issue, so that only
+  // the old pixel's code lies in the fuse loop.
+  logic [6:0] update_log [1:3];
+
+  function automatic logic [6:0] log_code(logic [13:0] value);
+    logic [16:0] padded;
+    padded   = {value, 3'b0};
+    log_code = '0;
+    for (int position = 0; position < 14; position++)
+      if (value[position])
+        log_code = {4'(position), padded[position +: 3]};
+  endfunction
+
   always_ff @(posedge clk) begin
-    update[1] <= head;
-    source[1] <= source_issue;
+    update[1]     <= head;
+    source[1]     <= source_issue;
+    update_log[1] <= log_code(head.pixel[15:2]);
     for (int stage = 2; stage <= 4; stage++)
       update[stage] <= update[stage-1];
+    for (int stage = 2; stage <= 3; stage++)
+      update_log[stage] <= update_log[stage-1];
     source[2] <= source[1];
   end
 
@@ -178,6 +194,7 @@ module dpr_merge_unit #(
     .candidate_select (candidate_select),
     .candidates       (candidates),
     .update           (update[3].pixel),
+    .update_log       (update_log[3]),
     .fused            (fused)
   );
 
