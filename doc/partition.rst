@@ -27,7 +27,7 @@ and output flop included.
 =============== =============================================================
 Constant        Meaning
 =============== =============================================================
-L_WARP          33 cycles from ``rec_*`` at the pins to the lane's
+L_WARP          23 cycles from ``rec_*`` at the pins to the lane's
                 ``upd_out_*`` at the pins, the same for every record
 UPD_IN_CREDITS  8 entries of the update input FIFO; the top starts with
                 this many credits after reset
