@@ -7,6 +7,7 @@
     "rtl/dpr_divider.sv",
     "rtl/dpr_warp_multiplier.sv",
     "rtl/dpr_warp_lane.sv",
+    "rtl/dpr_gain_table.sv",
     "rtl/dpr_merge_fuse.sv",
     "rtl/dpr_merge_unit.sv",
     "rtl/dpr_bank.sv",

@@ -24,37 +24,49 @@ module dpr_merge_fuse #(
   endfunction
 
   // ==========================================================================
-  // First cycle: old pixel, difference, square and gain lookup
+  // First cycle: old pixel, difference and gain lookup
   // ==========================================================================
 
+  // The log2 code of every candidate is formed ahead of the select, so that
+  // the select fan-out overlaps the priority encoders.
   logic [31:0] old_pixel;
+  logic [6:0]  old_log;
 
   always_comb begin
     old_pixel = '0;
-    for (int index = 0; index < CANDIDATES; index++)
+    old_log   = '0;
+    for (int index = 0; index < CANDIDATES; index++) begin
       old_pixel = old_pixel | ({32{candidate_select[index]}} & candidates[32*index +: 32]);
+      old_log   = old_log | ({7{candidate_select[index]}} & log_code(candidates[32*index+2 +: 14]));
+    end
   end
 
-  // Difference and its square. A difference of 4096 or more fails the
-  // agreement test for any legal variance sum, so only the low 13 bits are
-  // squared.
+  // A difference of 4096 or more fails the agreement test for any legal
+  // variance sum. The square of the low 13 bits is split at bit 6 into
+  // three small products here and summed in the second cycle.
   logic signed [16:0] difference;
   logic               near;
   logic               nearer;
-  logic [25:0]        square;
+  logic signed [6:0]  difference_high;
+  logic [5:0]         difference_low;
+  logic [12:0]        square_high;
+  logic signed [12:0] square_cross;
+  logic [11:0]        square_low;
 
-  assign difference = $signed({1'b0, update[31:16]}) - $signed({1'b0, old_pixel[31:16]});
-  assign near       = (difference[16:12] == 5'b00000) || (difference[16:12] == 5'b11111);
-  assign nearer     = update[31:16] > old_pixel[31:16];
-  assign square     = 26'($signed(difference[12:0]) * $signed(difference[12:0]));
+  assign difference      = $signed({1'b0, update[31:16]}) - $signed({1'b0, old_pixel[31:16]});
+  assign near            = (difference[16:12] == 5'b00000) || (difference[16:12] == 5'b11111);
+  assign nearer          = update[31:16] > old_pixel[31:16];
+  assign difference_high = difference[12:6];
+  assign difference_low  = difference[5:0];
+  assign square_high     = 13'(difference_high * difference_high);
+  assign square_cross    = difference_high * $signed({1'b0, difference_low});
+  assign square_low      = difference_low * difference_low;
 
   // Gain index: log difference clamped to [-64, 63], offset by 64
-  logic [6:0]        old_log;
   logic signed [7:0] log_difference;
   logic [6:0]        gain_index;
   logic [9:0]        gain;
 
-  assign old_log        = log_code(old_pixel[15:2]);
   assign log_difference = $signed({1'b0, old_log}) - $signed({1'b0, update_log});
 
   always_comb begin
@@ -76,8 +88,9 @@ module dpr_merge_fuse #(
   logic signed [12:0] difference_q;
   logic               near_q;
   logic               nearer_q;
-  logic [17:0]        square_q;
-  logic               square_low_q;
+  logic [12:0]        square_high_q;
+  logic signed [12:0] square_cross_q;
+  logic [11:0]        square_low_q;
   logic [31:0]        old_pixel_q;
   logic [31:0]        update_q;
 
@@ -86,8 +99,9 @@ module dpr_merge_fuse #(
     difference_q <= difference[12:0];
     near_q       <= near;
     nearer_q     <= nearer;
-    square_q     <= square[25:8];
-    square_low_q <= square[7:0] != '0;
+    square_high_q  <= square_high;
+    square_cross_q <= square_cross;
+    square_low_q   <= square_low;
     old_pixel_q  <= old_pixel;
     update_q     <= update;
   end
@@ -96,12 +110,13 @@ module dpr_merge_fuse #(
   // Second cycle: agreement, weighted depth, variance and selection
   // ==========================================================================
 
-  // d * d <= S << 8, with the square's low byte reduced to a sticky bit
-  logic [14:0] var_sum;
-  logic        agree;
+  // Two-sigma test, d * d <= S << 8 as the sign of one sum
+  logic signed [25:0] margin;
+  logic               agree;
 
-  assign var_sum = {1'b0, old_pixel_q[15:2]} + {1'b0, update_q[15:2]};
-  assign agree   = near_q && ({square_q, square_low_q} <= {3'b0, var_sum, 1'b0});
+  assign margin = $signed({3'b0, old_pixel_q[15:2], 8'b0}) + $signed({3'b0, update_q[15:2], 8'b0})
+                - $signed({1'b0, square_high_q, 12'b0}) - $signed({square_cross_q, 7'b0}) - $signed({14'b0, square_low_q});
+  assign agree  = near_q && !margin[25];
 
   // rho_old + ((k * d) >>> 10), with the add folded into the product sum
   logic signed [27:0] depth_sum;
@@ -122,16 +137,10 @@ module dpr_merge_fuse #(
   assign count_sum   = {1'b0, old_pixel_q[1:0]} + {1'b0, update_q[1:0]};
   assign count_fused = (count_sum > 3'd3) ? 2'd3 : count_sum[1:0];
 
-  // Select
-  always_comb begin
-    if (old_pixel_q[1:0] == 2'd0)
-      fused = update_q;
-    else if (agree)
-      fused = {rho_fused, var_fused, count_fused};
-    else if (nearer_q)
-      fused = update_q;
-    else
-      fused = old_pixel_q;
-  end
+  // Select. Agreement arrives last, so it drives the final mux.
+  logic [31:0] unfused;
+
+  assign unfused = (old_pixel_q[1:0] == 2'd0 || nearer_q) ? update_q : old_pixel_q;
+  assign fused   = (agree && old_pixel_q[1:0] != 2'd0) ? {rho_fused, var_fused, count_fused} : unfused;
 
 endmodule
