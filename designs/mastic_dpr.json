@@ -42,7 +42,7 @@
     "files": ["model/dpr_model_pkg.sv", "tb/dpr_fault_pkg.sv", "tb/dpr_tb.sv"],
     "inc": ["tb"],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hazards", "+test=boundary", "+test=marker", "+test=core_reset", "+test=ctl_reset", "+test=both_resets", "+test=registers", "+test=arith", "+test=bist", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpr_model_pkg.sv",
