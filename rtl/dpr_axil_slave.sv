@@ -37,6 +37,20 @@ module dpr_axil_slave (
   // the transfer is recognized one cycle later from the registered valid of
   // the pulse cycle, so a second transfer can never slip in unnoticed.
 
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+
+  // Handshake outputs are gated by the synchronized reset itself, so they
+  // fall at the same edge as the core ports, one edge before the flops clear
+  assign s_axil_awready = awready_q & rst_n;
+  assign s_axil_wready  = wready_q & rst_n;
+  assign s_axil_bvalid  = bvalid_q & rst_n;
+  assign s_axil_arready = arready_q & rst_n;
+  assign s_axil_rvalid  = rvalid_q & rst_n;
+
   logic       awvalid_in;
   logic [5:0] awaddr_in;
   logic       aw_window;
@@ -90,16 +104,16 @@ module dpr_axil_slave (
   // Write address and data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_awready <= 1'b0;
+      awready_q <= 1'b0;
       aw_window      <= 1'b0;
       aw_held        <= 1'b0;
-      s_axil_wready  <= 1'b0;
+      wready_q  <= 1'b0;
       w_window       <= 1'b0;
       w_held         <= 1'b0;
     end else begin
-      s_axil_awready <= awvalid_in && !s_axil_awready && !aw_window && !aw_held && !s_axil_bvalid;
+      awready_q <= awvalid_in && !s_axil_awready && !aw_window && !aw_held && !s_axil_bvalid;
       aw_window      <= s_axil_awready;
-      s_axil_wready  <= wvalid_in && !s_axil_wready && !w_window && !w_held && !s_axil_bvalid;
+      wready_q  <= wvalid_in && !s_axil_wready && !w_window && !w_held && !s_axil_bvalid;
       w_window       <= s_axil_wready;
 
       if (write_fire) begin
@@ -117,9 +131,9 @@ module dpr_axil_slave (
   // would arrive a cycle late and repeat the response.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      s_axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
     else
-      s_axil_bvalid <= write_fire || (s_axil_bvalid && !s_axil_bready);
+      bvalid_q <= write_fire || (s_axil_bvalid && !s_axil_bready);
   end
 
   assign s_axil_bresp = 2'b00;
@@ -127,10 +141,10 @@ module dpr_axil_slave (
   // Read address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_arready <= 1'b0;
+      arready_q <= 1'b0;
       ar_window      <= 1'b0;
     end else begin
-      s_axil_arready <= arvalid_in && !s_axil_arready && !ar_window && !s_axil_rvalid;
+      arready_q <= arvalid_in && !s_axil_arready && !ar_window && !s_axil_rvalid;
       ar_window      <= s_axil_arready;
     end
   end
@@ -138,10 +152,10 @@ module dpr_axil_slave (
   // Read response, with rready gated into rvalid as for bready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axil_rdata  <= '0;
     end else begin
-      s_axil_rvalid <= ar_accept || (s_axil_rvalid && !s_axil_rready);
+      rvalid_q <= ar_accept || (s_axil_rvalid && !s_axil_rready);
       if (ar_accept)
         s_axil_rdata <= read_data;
     end
