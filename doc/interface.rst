@@ -159,7 +159,10 @@ Offset Name             Acc  Reset        Fields
 0x5C   MIN_NEIGHBORS    RW   2            [3:0] consistent neighbours needed
 ====== ================ ==== ============ =======================================
 
-Unlisted bits read 0 and ignore writes. Software writes FOCAL_INV as
+Unlisted bits read 0 and ignore writes. The reset value of STATUS applies to
+its stored bits. ARMED, SET_HELD, BUSY, BIST_RUN and CORE_READY always show
+the present state of the block. FOCAL, FOCAL_INV, CX, CY, ORIGIN_X and
+ORIGIN_Y are unsigned. Software writes FOCAL_INV as
 round(2^24 / f) for a focal length of f pixels; the block uses both values as
 written and never checks one against the other.
 
@@ -216,7 +219,8 @@ wait in the buffer until a new set is armed and taken. Software may arm the
 next set while a tile is still in scatter or drain.
 
 A core reset releases the held set and clears ARM, so after a core reset
-software must arm a set again before the next tile can start.
+software must arm a set again before the next tile can start. ARM reads 0
+while CORE_READY is 0, and a write of ARM in that time has no effect.
 
 3. Data formats
 ===============
