@@ -43,7 +43,7 @@
     ],
     "inc": ["tb"],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hazards", "+test=boundary", "+test=marker", "+test=core_reset", "+test=ctl_reset", "+test=both_resets", "+test=registers", "+test=arith", "+test=bist", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/partition.rst",
   "model": "model/dpr_model_pkg.sv",
