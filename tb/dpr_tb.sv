@@ -444,11 +444,12 @@ module dpr_tb;
   // Control clock monitor
   // ==========================================================================
 
-  int ctl_low_edges     = 0;
-  bit ctl_reset_acted   = 1'b0;
-  bit write_outstanding = 1'b0;
-  bit read_outstanding  = 1'b0;
-  bit axil_random       = 1'b0;
+  int ctl_low_edges        = 0;
+  bit ctl_reset_acted      = 1'b0;
+  bit axil_random          = 1'b0;
+  bit write_address_taken  = 1'b0;
+  bit write_data_taken     = 1'b0;
+  bit read_address_taken   = 1'b0;
 
   always @(posedge clk_ctl) begin
     if (ctl_low_edges >= 2) begin
@@ -457,12 +458,8 @@ module dpr_tb;
                       s_axil_awready, s_axil_wready, s_axil_arready, ctl_low_edges + 1));
       check(!s_axil_bvalid && !s_axil_rvalid, "register response during the control reset");
       check(!irq, "irq high during the control reset");
-    end else if (ctl_reset_acted && ctl_low_edges == 0) begin
-      if (s_axil_bvalid && !write_outstanding)
-        check(0, "write response with no write outstanding");
-      if (s_axil_rvalid && !read_outstanding)
-        check(0, "read response with no read outstanding");
     end
+    monitor_register_port();
     if (!ctl_rst_n) begin
       ctl_low_edges++;
       if (ctl_low_edges == 2) begin
@@ -477,6 +474,43 @@ module dpr_tb;
       ctl_low_edges = 0;
     end
   end
+
+  // One write and one read at a time. A response handshake frees its channel
+  // at the same edge, and a reset ends every transfer without a response.
+  function automatic void monitor_register_port();
+    if (!ctl_rst_n || !ctl_reset_acted) begin
+      write_address_taken = 1'b0;
+      write_data_taken    = 1'b0;
+      read_address_taken  = 1'b0;
+      return;
+    end
+
+    // Responses
+    if (s_axil_bvalid)
+      check(write_address_taken && write_data_taken, "write response before its address and data");
+    if (s_axil_rvalid)
+      check(read_address_taken, "read response before its address");
+    if (s_axil_bvalid && s_axil_bready) begin
+      write_address_taken = 1'b0;
+      write_data_taken    = 1'b0;
+    end
+    if (s_axil_rvalid && s_axil_rready)
+      read_address_taken = 1'b0;
+
+    // Requests
+    if (s_axil_awvalid && s_axil_awready) begin
+      check(!write_address_taken, "write address accepted while a write response is outstanding");
+      write_address_taken = 1'b1;
+    end
+    if (s_axil_wvalid && s_axil_wready) begin
+      check(!write_data_taken, "write data accepted while a write response is outstanding");
+      write_data_taken = 1'b1;
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      check(!read_address_taken, "read address accepted while a read response is outstanding");
+      read_address_taken = 1'b1;
+    end
+  endfunction
 
   // ==========================================================================
   // Register port master
@@ -561,12 +595,10 @@ module dpr_tb;
       read_data = '0;
       ctl_drive_point();
       if (request.write) begin
-        write_outstanding = 1'b1;
         s_axil_awaddr = request.address;
         s_axil_wdata  = request.data;
         s_axil_wstrb  = request.strobe;
       end else begin
-        read_outstanding = 1'b1;
         s_axil_araddr = request.address;
       end
 
@@ -604,8 +636,6 @@ module dpr_tb;
         @(negedge clk);
       end
       axil_idle();
-      write_outstanding = 1'b0;
-      read_outstanding  = 1'b0;
       axil_result_data[axil_served + 1] = read_data;
       axil_result_ok[axil_served + 1]   = !aborted;
       axil_served++;

@@ -183,6 +183,7 @@ endtask
 task automatic test_hazards();
   logic [255:0] beats [$];
   logic [255:0] data;
+  longint       raster_cycles;
 
   measure_scatter_overhead();
 
@@ -241,6 +242,37 @@ task automatic test_hazards();
     beats.push_back(data);
   end
   run_tile(default_config(), beats);
+
+  // Coherent raster: whole beats bound for one partition, which fill the
+  // update queues. The rate is taken between a short and a long tile, so
+  // that the fixed fill and end-of-tile time cancels.
+  for (int length = 64; length <= 256; length += 192) begin
+    beats.delete();
+    for (int beat = 0; beat < length; beat++) begin
+      for (int slot = 0; slot < 4; slot++)
+        data[64*slot +: 64] = hazard_record((beat / 64) % 4, (4 * beat + slot) % 32, ((4 * beat + slot) / 32) % 64);
+      beats.push_back(data);
+    end
+    run_tile(identity_config(), beats);
+    if (length == 64)
+      raster_cycles = scatter_cycles();
+    else
+      check(scatter_cycles() - raster_cycles <= 4 * (length - 64) + 8,
+            $sformatf("coherent raster: %0d more beats took %0d more cycles", length - 64,
+                      scatter_cycles() - raster_cycles));
+  end
+
+  // One pixel, and one bank, for every record of 256 beats
+  for (int pattern = 0; pattern < 2; pattern++) begin
+    beats.delete();
+    for (int beat = 0; beat < 256; beat++) begin
+      for (int slot = 0; slot < 4; slot++)
+        data[64*slot +: 64] = pattern == 0 ? hazard_record(1, 7, 9) :
+                              hazard_record(2, 2 * ((4 * beat + slot) % 16), 2 * (((4 * beat + slot) / 16) % 32));
+      beats.push_back(data);
+    end
+    run_tile(identity_config(), beats);
+  end
   check_tile_count("after the hazard tiles");
 endtask
 
@@ -608,6 +640,81 @@ endtask
 // 8. Registers
 // ============================================================================
 
+// Two transfers of one kind back to back, the second presented while the
+// first response is held off for hold_cycles. The port must not take the
+// second before the first response has been accepted.
+task automatic overlapped_pair(bit write, logic [7:0] address [2], logic [31:0] data [2], int hold_cycles,
+                               output logic [31:0] read_data [2]);
+  bit address_done [2];
+  bit data_done [2];
+  int presented;
+  int responded;
+  int hold;
+  int guard;
+
+  wait (axil_requests.size() == 0 && axil_served == axil_next_ticket - 1);
+  address_done = '{0, 0};
+  data_done    = '{!write, !write};
+  presented    = 0;
+  responded    = 0;
+  hold         = hold_cycles;
+  guard        = 0;
+  ctl_drive_point();
+
+  while (responded < 2 && guard < 300) begin
+    if (presented < 2) begin
+      s_axil_awaddr = address[presented];
+      s_axil_araddr = address[presented];
+      s_axil_wdata  = data[presented];
+      s_axil_wstrb  = 4'hF;
+    end
+    s_axil_awvalid = write && presented < 2 && !address_done[presented];
+    s_axil_wvalid  = write && presented < 2 && !data_done[presented];
+    s_axil_arvalid = !write && presented < 2 && !address_done[presented];
+    s_axil_bready  = write && (responded > 0 || hold == 0);
+    s_axil_rready  = !write && (responded > 0 || hold == 0);
+    @(posedge clk_ctl);
+
+    // Handshakes
+    if (write && s_axil_bvalid && s_axil_bready)
+      responded++;
+    if (!write && s_axil_rvalid && s_axil_rready)
+      read_data[responded++] = s_axil_rdata;
+    if (presented < 2) begin
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready))
+        address_done[presented] = 1'b1;
+      if (s_axil_wvalid && s_axil_wready)
+        data_done[presented] = 1'b1;
+      if (address_done[presented] && data_done[presented])
+        presented++;
+    end
+    if (presented > 0 && hold > 0)
+      hold--;
+    guard++;
+    @(negedge clk);
+  end
+  axil_idle();
+  check(responded == 2, $sformatf("%0d of 2 overlapped %s completed", responded, write ? "writes" : "reads"));
+endtask
+
+task automatic overlapped_transfers();
+  logic [7:0]  address [2];
+  logic [31:0] data [2];
+  logic [31:0] read_data [2];
+  for (int round = 0; round < 6; round++) begin
+    address = '{8'h58, 8'h34 + 8'(4 * (round % 3))};
+    data    = '{32'($urandom), 32'($urandom)};
+    overlapped_pair(1'b1, address, data, 2 + 5 * round, read_data);
+    for (int index = 0; index < 2; index++)
+      shadow_cfg = set_config_field(shadow_cfg, address[index], data[index]);
+    overlapped_pair(1'b0, address, data, 3 + 5 * round, read_data);
+    for (int index = 0; index < 2; index++)
+      check(read_data[index] == config_field(shadow_cfg, address[index]),
+            $sformatf("overlapped read of 0x%02h gives %h, expected %h", address[index], read_data[index],
+                      config_field(shadow_cfg, address[index])));
+  end
+endtask
+
 task automatic test_registers();
   logic [255:0] beats [$];
   logic [31:0]  data;
@@ -655,6 +762,9 @@ task automatic test_registers();
   reg_write(REG_CTRL, 32'hFFFF_FFFC);
   reg_expect(REG_CTRL, 32'h0000_0300, '1, "CTRL enables");
   reg_write(REG_CTRL, '0);
+
+  // Next address presented while a response is held off
+  overlapped_transfers();
 
   // ARM lock-out: a set is held with no tile, so the next ARM stays set
   cfg_a = random_config(1);
@@ -751,6 +861,57 @@ task automatic arith_tile(dpr_config_t cfg, logic [63:0] records [$]);
   run_tile(cfg, beats);
 endtask
 
+// Source coordinate that the pose moves onto tile coordinate target, from
+// the first-order form of the warp with R00 = R11 = 1 and TZ = 0
+function automatic int source_coordinate(int target, int centre, int offset_term, int translation, int rho,
+                                         int depth_term);
+  longint camera;
+  camera = longint'(target - centre) * depth_term / 128 - 4 * longint'(offset_term) -
+           longint'(translation) * rho / 256;
+  return int'(camera / 128) + centre;
+endfunction
+
+// Large translation and offset terms with rho near full scale, so that the
+// high bits of every depth-row product decide where a record lands
+task automatic far_translation_tile(int low_tx, int high_tx, int offset_x);
+  dpr_config_t cfg;
+  logic [63:0] records [$];
+  logic [63:0] record;
+  logic [31:0] word;
+  int          tx;
+  int          ty;
+  int          rho;
+  int          u;
+  int          v;
+  int          tries;
+
+  cfg               = default_config();
+  cfg.tx            = 16'(random_range(low_tx, high_tx));
+  cfg.ty            = 16'(random_range(-1500, 0));
+  cfg.r02           = 16'(offset_x);
+  cfg.r12           = 16'(random_range(-2000, 0));
+  cfg.r22           = 16'(random_range(16384, 32767));
+  cfg.min_neighbors = 4'd0;
+  records.delete();
+  tries = 0;
+  while (records.size() < 64 && tries < 2000) begin
+    tries++;
+    rho = random_range(0, 7) == 0 ? random_range(1, 65535) : random_range(49152, 65535);
+    u   = source_coordinate(random_range(0, TILE_WIDTH - 1), 64, signed_value(cfg.r02),
+                            signed_value(cfg.tx), rho, unsigned_value(cfg.r22)) + random_range(-1, 1);
+    v   = source_coordinate(random_range(0, TILE_HEIGHT - 1), 32, signed_value(cfg.r12),
+                            signed_value(cfg.ty), rho, unsigned_value(cfg.r22)) + random_range(-1, 1);
+    if (u < 0 || u > 4095 || v < 0 || v > 4095)
+      continue;
+    record = make_record(u, v, rho, random_range(1, 16383), random_range(1, 3));
+    if (warp(cfg, record, tx, ty, word))
+      records.push_back(record);
+  end
+  check(records.size() == 64, $sformatf("only %0d far-translation records land in the tile (TX %0d)",
+                                        records.size(), signed_value(cfg.tx)));
+  arith_tile(cfg, records);
+endtask
+
 task automatic test_arith();
   dpr_config_t cfg;
   logic [63:0] records [$];
@@ -800,6 +961,12 @@ task automatic test_arith();
   for (int index = 0; index < 8; index++)
     records.push_back(make_record(62 + index, 31 + index % 3, 60000 + index, 16383 - index, 1));
   arith_tile(cfg, records);
+
+  // Large translation against rho near 65535
+  far_translation_tile(-2000, -1000, 0);
+  far_translation_tile(-1000, -1, 0);
+  far_translation_tile(1, 500, -32768);
+  far_translation_tile(-1500, 250, random_range(-32768, -16384));
 
   // Tile edges with a nonzero origin
   cfg          = default_config();
@@ -877,6 +1044,14 @@ endtask
 localparam string BANK_FAULT    = "u_part2.g_bank[1].u_bank.u_macro";
 localparam string INGRESS_FAULT = "g_buffer[3].u_regfile.u_macro";
 
+function automatic void inject_fault(string macro, int bit_index, bit value, int word, int aggressor);
+  dpr_fault_pkg::stuck_macro   = macro;
+  dpr_fault_pkg::stuck_bit     = bit_index;
+  dpr_fault_pkg::stuck_value   = value;
+  dpr_fault_pkg::stuck_word    = word;
+  dpr_fault_pkg::coupling_word = aggressor;
+endfunction
+
 task automatic run_bist(logic [31:0] expect_status, logic [31:0] expect_map, string what,
                         logic [255:0] waiting [$] = {});
   logic [31:0] data;
@@ -922,14 +1097,25 @@ task automatic test_bist();
   arm(random_config(1));
   wait_drained();
 
-  // Stuck bit in one bank, then in one ingress macro
-  dpr_fault_pkg::stuck_macro = BANK_FAULT;
-  dpr_fault_pkg::stuck_bit   = 37;
-  run_bist(32'h0000_0220, 32'h1 << (4 * 2 + 1), "bank fault");
-  dpr_fault_pkg::stuck_macro = INGRESS_FAULT;
-  dpr_fault_pkg::stuck_bit   = 5;
-  run_bist(32'h0000_0220, 32'h1 << (16 + 3), "ingress fault");
-  dpr_fault_pkg::stuck_macro = "";
+  // Stuck bits in banks and in one ingress macro
+  inject_fault(BANK_FAULT, 37, 1'b1, -1, -1);
+  run_bist(32'h0000_0220, 32'h1 << (4 * 2 + 1), "bank stuck at 1");
+  inject_fault("u_part0.g_bank[2].u_bank.u_macro", 12, 1'b0, 255, -1);
+  run_bist(32'h0000_0220, 32'h1 << (4 * 0 + 2), "bank stuck at 0 in word 255");
+  inject_fault(INGRESS_FAULT, 5, 1'b1, -1, -1);
+  run_bist(32'h0000_0220, 32'h1 << (16 + 3), "ingress stuck at 1");
+  inject_fault("g_buffer[1].u_regfile.u_macro", 40, 1'b0, 127, -1);
+  run_bist(32'h0000_0220, 32'h1 << (16 + 1), "ingress stuck at 0 in word 127");
+
+  // Coupling faults with the aggressor above the victim, which only the
+  // descending March elements expose
+  inject_fault("u_part2.g_bank[0].u_bank.u_macro", 9, 1'b0, 40, 201);
+  run_bist(32'h0000_0220, 32'h1 << (4 * 2 + 0), "bank coupling fault");
+  inject_fault("u_part3.g_bank[3].u_bank.u_macro", 63, 1'b0, 0, 254);
+  run_bist(32'h0000_0220, 32'h1 << (4 * 3 + 3), "bank coupling fault into word 0");
+  inject_fault("g_buffer[0].u_regfile.u_macro", 33, 1'b0, 5, 90);
+  run_bist(32'h0000_0220, 32'h1 << 16, "ingress coupling fault");
+  inject_fault("", 0, 1'b1, -1, -1);
   random_tile(beats, 40);
   run_tile(random_config(1), beats);
 

@@ -12,17 +12,25 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [0:255];
-  logic [63:0] fault_mask = '0;
+  bit          targeted = 1'b0;
   string       path;
 
-  // Fault injection
-  always @(dpr_fault_pkg::stuck_macro or dpr_fault_pkg::stuck_bit) begin
+  // Fault target
+  always @(dpr_fault_pkg::stuck_macro) begin
     path = $sformatf("%m");
-    fault_mask = '0;
-    if (dpr_fault_pkg::stuck_macro.len() > 0 && path.len() >= dpr_fault_pkg::stuck_macro.len() &&
-        path.substr(path.len() - dpr_fault_pkg::stuck_macro.len(), path.len() - 1) == dpr_fault_pkg::stuck_macro)
-      fault_mask[dpr_fault_pkg::stuck_bit] = 1'b1;
+    targeted = dpr_fault_pkg::stuck_macro.len() > 0 && path.len() >= dpr_fault_pkg::stuck_macro.len() &&
+               path.substr(path.len() - dpr_fault_pkg::stuck_macro.len(), path.len() - 1) ==
+               dpr_fault_pkg::stuck_macro;
   end
+
+  function automatic logic [63:0] read_word(logic [7:0] address);
+    logic [63:0] word;
+    word = memory[address];
+    if (targeted && dpr_fault_pkg::coupling_word < 0 &&
+        (dpr_fault_pkg::stuck_word < 0 || dpr_fault_pkg::stuck_word == int'(address)))
+      word[dpr_fault_pkg::stuck_bit] = dpr_fault_pkg::stuck_value;
+    return word;
+  endfunction
 
   // A write replaces the word. The read port of a write cycle returns X,
   // because the macro's Liberty gives no read-during-write behaviour.
@@ -30,9 +38,11 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (targeted && dpr_fault_pkg::coupling_word == int'(addr_in) && dpr_fault_pkg::stuck_word >= 0)
+          memory[dpr_fault_pkg::stuck_word][dpr_fault_pkg::stuck_bit] <= wd_in[dpr_fault_pkg::stuck_bit];
         rd_out <= 'x;
       end else begin
-        rd_out <= memory[addr_in] | fault_mask;
+        rd_out <= read_word(addr_in);
       end
     end
   end

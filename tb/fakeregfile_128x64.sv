@@ -15,22 +15,34 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [0:127];
-  logic [63:0] fault_mask = '0;
+  bit          targeted = 1'b0;
   string       path;
 
-  // Fault injection
-  always @(dpr_fault_pkg::stuck_macro or dpr_fault_pkg::stuck_bit) begin
+  // Fault target
+  always @(dpr_fault_pkg::stuck_macro) begin
     path = $sformatf("%m");
-    fault_mask = '0;
-    if (dpr_fault_pkg::stuck_macro.len() > 0 && path.len() >= dpr_fault_pkg::stuck_macro.len() &&
-        path.substr(path.len() - dpr_fault_pkg::stuck_macro.len(), path.len() - 1) == dpr_fault_pkg::stuck_macro)
-      fault_mask[dpr_fault_pkg::stuck_bit] = 1'b1;
+    targeted = dpr_fault_pkg::stuck_macro.len() > 0 && path.len() >= dpr_fault_pkg::stuck_macro.len() &&
+               path.substr(path.len() - dpr_fault_pkg::stuck_macro.len(), path.len() - 1) ==
+               dpr_fault_pkg::stuck_macro;
   end
+
+  function automatic logic [63:0] read_word(logic [6:0] address);
+    logic [63:0] word;
+    word = memory[address];
+    if (targeted && dpr_fault_pkg::coupling_word < 0 &&
+        (dpr_fault_pkg::stuck_word < 0 || dpr_fault_pkg::stuck_word == int'(address)))
+      word[dpr_fault_pkg::stuck_bit] = dpr_fault_pkg::stuck_value;
+    return word;
+  endfunction
 
   // Write port, bit mask honoured
   always @(posedge wclk) begin
-    if (wen_in)
+    if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (targeted && dpr_fault_pkg::coupling_word == int'(waddr_in) && dpr_fault_pkg::stuck_word >= 0 &&
+          wmask_in[dpr_fault_pkg::stuck_bit])
+        memory[dpr_fault_pkg::stuck_word][dpr_fault_pkg::stuck_bit] <= wdata_in[dpr_fault_pkg::stuck_bit];
+    end
   end
 
   // Read port; a read of the address written on the same edge returns X
@@ -39,7 +51,7 @@ module fakeregfile_128x64 (
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 'x;
       else
-        rdata_out <= memory[raddr_in] | fault_mask;
+        rdata_out <= read_word(raddr_in);
     end
   end
 
