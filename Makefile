@@ -13,7 +13,7 @@ MACROS        := fakeram_256x64 fakeregfile_128x64
 
 # Cores for checks and sign-off runs; the flow pins its own in flow/.
 CHECK_CORES   ?= 4
-CI_CHECKS     ?= lock,design,bench
+CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME)

@@ -396,16 +396,21 @@ def main():
     if not os.path.exists(path):
         print(f"FAIL: {path} does not exist")
         return 1
-    db = odb.dbDatabase.create()
     if path.endswith(".def"):
+        from openroad import Design, Tech
         flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
-        tech = odb.read_lef(db, os.path.join(lef_dir, "asap7_tech_1x_201209.lef"))
-        libraries = [odb.read_lef(db, os.path.join(lef_dir, name)) for name in sorted(os.listdir(lef_dir))
-                     if name.startswith(("asap7sc7p5t_28_", "fakeram_256x64", "fakeregfile_128x64"))]
-        odb.read_def(tech, path)
+        kit = Tech()
+        kit.readLef(os.path.join(lef_dir, "asap7_tech_1x_201209.lef"))
+        for name in sorted(os.listdir(lef_dir)):
+            if name.startswith(("asap7sc7p5t_28_R_", "asap7sc7p5t_28_L_", "asap7sc7p5t_28_SL_",
+                                "fakeram_256x64", "fakeregfile_128x64")):
+                kit.readLef(os.path.join(lef_dir, name))
+        design = Design(kit)
+        design.readDef(path)
+        db = kit.getDB()
     else:
-        db = odb.read_db(db, path)
+        db = odb.read_db(odb.dbDatabase.create(), path)
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
         print(f"FAIL: {path} holds no design")
