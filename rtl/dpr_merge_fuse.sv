@@ -95,15 +95,15 @@ module dpr_merge_fuse #(
   logic [31:0]        update_q;
 
   always_ff @(posedge clk) begin
-    gain_q       <= gain;
-    difference_q <= difference[12:0];
-    near_q       <= near;
-    nearer_q     <= nearer;
+    gain_q         <= gain;
+    difference_q   <= difference[12:0];
+    near_q         <= near;
+    nearer_q       <= nearer;
     square_high_q  <= square_high;
     square_cross_q <= square_cross;
     square_low_q   <= square_low;
-    old_pixel_q  <= old_pixel;
-    update_q     <= update;
+    old_pixel_q    <= old_pixel;
+    update_q       <= update;
   end
 
   // ==========================================================================
@@ -115,7 +115,7 @@ module dpr_merge_fuse #(
   logic               agree;
 
   assign margin = $signed({3'b0, old_pixel_q[15:2], 8'b0}) + $signed({3'b0, update_q[15:2], 8'b0})
-                - $signed({1'b0, square_high_q, 12'b0}) - $signed({square_cross_q, 7'b0}) - $signed({14'b0, square_low_q});
+                - $signed({1'b0, square_high_q, 12'b0}) - $signed({{6{square_cross_q[12]}}, square_cross_q, 7'b0}) - $signed({14'b0, square_low_q});
   assign agree  = near_q && !margin[25];
 
   // rho_old + ((k * d) >>> 10), with the add folded into the product sum
