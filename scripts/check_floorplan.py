@@ -328,7 +328,7 @@ def check_chains(check, block, target):
             if not check.expect(len(loads) == 1, f"chain {k} forks or stops after {stages} stages ({len(loads)} scan loads)"):
                 break
             kind, inst = loads[0]
-            name = inst.getName()
+            name = inst.getName() if kind != "block" else f"{inst.getName()}/scan_in[{k}]"
             if not check.expect(name not in in_chain, f"{name} is in chains {in_chain.get(name)} and {k}"):
                 break
             in_chain[name] = k

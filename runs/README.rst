@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. README.rst : implementation runs of Mastic-DPR
+.. ===========================================================================
+
+====================
+Implementation runs
+====================
+
+Each level is built by OpenROAD-flow-scripts from its own configuration in
+``flow/``, with eight threads or as two runs of four side by side, into
+``build/flow/<level>/``. The table below
+lists every run that decided something, in order. Slack is at the slow corner
+(SS, 0.63 V, 100 C) against the 0.943 ns core clock, with estimated placement
+parasitics and ideal clocks. Overflow is the share of routing tiles that the
+placer's routability estimate found over capacity, since no run has reached
+global routing yet. Figures that rest on the banks' typical-only views are
+estimates.
+
+======================== ============== ======== ========= ====== ======== ===== ====== =======
+Run                      Stage reached  WNS (ps) TNS (ns)  Hold   Overflow DRC   Util   Cells
+                                                           (ps)                  (%)
+======================== ============== ======== ========= ====== ======== ===== ====== =======
+partition_abc_delay      placed         -340.5   -138.3    -5.2   1.86%    --    47.3   140,018
+partition_abc_speed      placed         -455.4   -143.0    -4.9   1.90%    --    43.5   121,607
+top_grid_m5              grid, failed   --       --        --     --       --    --     --
+top_channel_rows         placed, failed --       --        --     --       --    --     --
+top_channel_blockage     placed, check  -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
+top_first_place          placed         -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
+======================== ============== ======== ========= ====== ======== ===== ====== =======
+
+Records:
+
+- ``partition_first_place.rst`` covers both partition runs, the outline and
+  the choice of ABC script.
+- ``top_first_place.rst`` covers the top's two failed runs and its first
+  placement.
+
+Pictures of placed levels are kept beside the records as PNG files.
