@@ -78,6 +78,7 @@ export SCAN_EXCLUDE                   = *reset_sync*u_stage*
 export SCAN_REPORT                    = $(REPORTS_DIR)/scan_chains.txt
 export POST_FLOORPLAN_TCL             = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
