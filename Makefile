@@ -39,9 +39,15 @@ macro-libs:
 
 STAGES := synth floorplan place cts route finish
 
+# Until the partition is routed, the top is built on views of the placed
+# partition, written the same way. make signoff sets PARTITION_VIEWS to the
+# views of the finished partition.
+PARTITION_VIEWS ?= abstract-placed-dpr_partition
+
+
 define stage_rule
 .PHONY: $(1)-$(2)
-$(1)-$(2): macro-libs $(if $(filter mastic_dpr,$(2)),$(if $(filter-out synth,$(1)),abstract-dpr_partition))
+$(1)-$(2): macro-libs $(if $(filter mastic_dpr,$(2)),$(PARTITION_VIEWS))
 	$$(call orfs,$(2)) $(1)
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(level)))))
@@ -53,6 +59,13 @@ $(LEVELS:%=abstract-%): abstract-%: finish-%
 	$(call orfs,$*) do-generate_abstract CORNERS=slow
 	$(call orfs,$*) do-generate_abstract CORNERS=fast
 	$(call orfs,$*) do-generate_abstract CORNERS=typ \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: abstract-placed-dpr_partition
+abstract-placed-dpr_partition: place-dpr_partition
+	$(call orfs,dpr_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call orfs,dpr_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(call orfs,dpr_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ \
 	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # ----------------------------------------------------------------------------
@@ -137,6 +150,7 @@ ci-flow:
 	@$(call ci_step,check-placed-dpr_partition,$(MAKE) --no-print-directory check-placed-dpr_partition)
 	@$(call ci_step,check-floorplan-dpr_partition,$(MAKE) --no-print-directory check-floorplan-dpr_partition)
 	@$(call ci_step,early-dpr_partition,$(MAKE) --no-print-directory early-dpr_partition)
+	@$(call ci_step,abstract-placed-dpr_partition,$(MAKE) --no-print-directory abstract-placed-dpr_partition)
 	@$(call ci_step,synth-mastic_dpr,$(MAKE) --no-print-directory synth-mastic_dpr)
 	@$(call ci_step,early-mastic_dpr,$(MAKE) --no-print-directory early-mastic_dpr)
 
@@ -148,7 +162,9 @@ ci-flow:
 OWN_CHECKS := scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh
 
 .PHONY: signoff $(LEVELS:%=signoff-%) own-checks
-signoff: signoff-dpr_partition signoff-mastic_dpr own-checks
+signoff:
+	$(MAKE) --no-print-directory PARTITION_VIEWS=abstract-dpr_partition \
+	  signoff-dpr_partition signoff-mastic_dpr own-checks
 
 signoff-dpr_partition: views-dpr_partition
 	$(SIGNOFF) run signoff/dpr_partition.toml -j $(CHECK_CORES)

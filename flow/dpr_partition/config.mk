@@ -25,8 +25,8 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/dpr_partition.flow.sdc
 
 # The core holds the placed cells at 53% once the tree and repair have
 # added about 12%, with a 1.08 um margin for the pins.
-export DIE_AREA         = 0 0 205.20 205.20
-export CORE_AREA        = 1.08 1.08 204.12 204.12
+export DIE_AREA         = 0 0 194.40 194.40
+export CORE_AREA        = 1.08 1.08 193.32 193.32
 
 # ----------------------------------------------------------------------------
 # Macros, taps and grid
