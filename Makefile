@@ -15,7 +15,9 @@ MACROS        := fakeram_256x64 fakeregfile_128x64
 CHECK_CORES   ?= 4
 CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one at a time: under make -j the flow's Makefile
+# starts floorplan before synthesis has written its constraints.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME)
 results = build/flow/$(1)/results
 
