@@ -22,6 +22,7 @@ Run                      Stage reached  WNS (ps) TNS (ns)  Hold   Overflow DRC  
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 partition_abc_delay      placed         -340.5   -138.3    -5.2   1.86%    --    47.3   140,018
 partition_abc_speed      placed         -455.4   -143.0    -4.9   1.90%    --    43.5   121,607
+partition_new_fuse       placed         -98.9    -131.0    -5.1   --       --    42.0   123,286
 top_grid_m5              grid, failed   --       --        --     --       --    --     --
 top_channel_rows         placed, failed --       --        --     --       --    --     --
 top_channel_blockage     placed, check  -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
@@ -32,6 +33,8 @@ Records:
 
 - ``partition_first_place.rst`` covers both partition runs, the outline and
   the choice of ABC script.
+- ``partition_second_place.rst`` covers the partition with the new merge
+  fuse, the ``scan_en`` constraint and the smaller outline.
 - ``top_first_place.rst`` covers the top's two failed runs and its first
   placement.
 
