@@ -44,24 +44,28 @@ module dpr_distribution #(
   logic                  in_tile;
   logic                  credit_ok;
   logic [COUNT_W-1:0]    inflight;
-  logic [COUNT_W-1:0]    seen_count [4];
+  logic [COUNT_W-1:0]    inflight_next;
+  logic [COUNT_W-1:0]    inflight_after;
   logic [RETURN_AT:1]    pop_pipe;
   logic [READ_STAGE:1]   last_pipe;
   logic                  taking;
   logic [3:0]            word_index;
 
-  // Lane credit. The queue counts arrive one cycle late, so a record leaves
-  // the in-flight count one cycle after it has entered its queue.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      seen_count[lane] <= queue_count[COUNT_W*lane +: COUNT_W];
+  // Lane credit. The queue counts are used one cycle late, so a record
+  // leaves the in-flight count one cycle after it has entered its queue.
+  // The credit flag is formed from the next counts and registered, so that
+  // the pop decision starts from flops. It equals the flag of the registered
+  // counts in every cycle.
+  always_comb begin
+    inflight_next  = inflight + COUNT_W'(pop) - COUNT_W'(pop_pipe[RETURN_AT]);
+    inflight_after = rst_n ? inflight_next : '0;
   end
 
-  always_comb begin
-    credit_ok = 1'b1;
+  always_ff @(posedge clk) begin
+    credit_ok <= 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      if ((COUNT_W+1)'(seen_count[lane]) + (COUNT_W+1)'(inflight) >= (COUNT_W+1)'(QUEUE_DEPTH))
-        credit_ok = 1'b0;
+      if ((COUNT_W+1)'(queue_count[COUNT_W*lane +: COUNT_W]) + (COUNT_W+1)'(inflight_after) >= (COUNT_W+1)'(QUEUE_DEPTH))
+        credit_ok <= 1'b0;
   end
 
   // Pop decision
@@ -82,7 +86,7 @@ module dpr_distribution #(
       inflight <= '0;
     end else begin
       pop_pipe <= {pop_pipe[RETURN_AT-1:1], pop};
-      inflight <= inflight + COUNT_W'(pop) - COUNT_W'(pop_pipe[RETURN_AT]);
+      inflight <= inflight_next;
     end
   end
 

@@ -41,6 +41,9 @@ module dpr_ingress #(
   logic               accept;
   logic [PTR_W:0]     write_ptr;
   logic [PTR_W:0]     read_ptr;
+  logic [PTR_W:0]     write_ptr_next;
+  logic [PTR_W:0]     read_ptr_next;
+  logic               empty_q;
   logic [PTR_W:0]     count;
   logic [DEPTH-1:0]   last_flags;
 
@@ -63,20 +66,34 @@ module dpr_ingress #(
   assign accept = tvalid_q && tready_seen_q;
 
   // Pointers
-  assign count = write_ptr - read_ptr;
-  assign empty = (count == '0);
+  always_comb begin
+    write_ptr_next = write_ptr + (PTR_W+1)'(accept);
+    read_ptr_next  = read_ptr + (PTR_W+1)'(pop);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
     end else begin
-      if (accept)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
+      write_ptr <= write_ptr_next;
+      read_ptr  <= read_ptr_next;
     end
   end
+
+  assign count = write_ptr - read_ptr;
+
+  // The empty flag is formed from the next pointers and registered, so that
+  // the pop decision across the strip starts from a flop. A combinational
+  // flag made the pop loop about 1.27 ns long at placement.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      empty_q <= 1'b1;
+    else
+      empty_q <= (write_ptr_next == read_ptr_next);
+  end
+
+  assign empty = empty_q;
 
   // Last-beat flags beside the macros
   always_ff @(posedge clk) begin

@@ -104,3 +104,28 @@ carry the library name ``dpr_partition``, and the fast one is read with a
 warning that the library already exists (STA-1140). Whether the fast corner
 then uses the fast view has not been confirmed. Placement snapped ``u_part3``
 so that its east edge lies 12 nm beyond the core, inside the die.
+
+6. Diagnosis after the run
+==========================
+
+The worst functional path of the top is a loop between the ingress buffer and
+record distribution. The read pointer formed the buffer's empty flag by a
+subtraction and a compare, the flag entered the pop decision in the
+distribution, and the pop came back across the strip into the read pointer
+and the in-flight count. With the repair buffers on the long wires the loop
+took about 1.27 ns:
+
+.. code-block:: text
+
+   Startpoint: u_ingress/read_ptr[2]$_SDFFE_PN0P_
+   Endpoint: u_ingress/read_ptr[4]$_SDFFE_PN0P_
+     0.00    u_ingress/read_ptr[2]$_SDFFE_PN0P_/CLK
+   403.56    u_ingress/_2639_/Y (NOR3x1_ASAP7_75t_SL)
+   726.40    u_distribution/_1699_/Y (AOI21x1_ASAP7_75t_R)
+  1268.83    u_ingress/read_ptr[4]$_SDFFE_PN0P_/D
+
+The empty flag and the lane credit flag are now registered, each formed from
+the next-state pointers and counts, so that the pop decision starts from
+flops and no compare lies in the loop. Both flags equal the old ones in every
+cycle, and the twelve bench runs give the same figures. The top has not been
+placed again since this change.
