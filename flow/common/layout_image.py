@@ -2,7 +2,7 @@
 # layout_image.py : placed layout picture from a flow database
 # ============================================================================
 
-# Usage: klayout -zz -rd odb=FILE.odb -rd png=FILE.png [-rd lefs="A.lef B.lef"]
+# Usage: klayout -zz -rd odb=FILE.odb -rd png=FILE.png [-rd lefs="A.lef B.lef"] [-rd size=PIXELS]
 #        -r flow/common/layout_image.py
 
 import glob
@@ -64,4 +64,5 @@ while not iterator.at_end():
     iterator.next()
 
 view.zoom_fit()
-view.save_image(png, 1400, 1400)
+pixels = int(globals().get("size", "1400"))
+view.save_image(png, pixels, pixels)
