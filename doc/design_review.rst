@@ -268,11 +268,17 @@ The table lists every finding in the order in which it was raised.
 2. Status of the covers
 =======================
 
-The table gives the state of each cover at the commit that last changed it.
+The covers have reached the state below. Bench runs were made with
+``signoff run signoff/mastic_dpr.toml --only design,bench``, and the
+placement runs are recorded in ``runs/``.
 
-============ =================================================================
-Cover        State
-============ =================================================================
-bench runs   see the README's results table
-sign-off     see runs/ for the runs made so far
-============ =================================================================
+========================================== ===============================
+Cover                                      State
+========================================== ===============================
+Bench runs named above (all twelve)        pass
+Coverage and mutants                       pass (27 of 30, 19 of 20)
+Placement of both levels                   made, timing not yet met
+Sign-off runs for R10 to R17, R22 and S2   not run, no routed database yet
+Scan shift, four-state and latency scripts not written yet
+Utilization script (R18)                   run on every placement
+========================================== ===============================

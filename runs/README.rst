@@ -23,6 +23,7 @@ Run                      Stage reached  WNS (ps) TNS (ns)  Hold   Overflow DRC  
 partition_abc_delay      placed         -340.5   -138.3    -5.2   1.86%    --    47.3   140,018
 partition_abc_speed      placed         -455.4   -143.0    -4.9   1.90%    --    43.5   121,607
 partition_new_fuse       placed         -98.9    -131.0    -5.1   --       --    42.0   123,286
+partition_small_outline  placed         -93.3    -2.28     -4.9   --       --    46.5   121,671
 top_grid_m5              grid, failed   --       --        --     --       --    --     --
 top_channel_rows         placed, failed --       --        --     --       --    --     --
 top_channel_blockage     placed, check  -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
@@ -35,6 +36,8 @@ Records:
   the choice of ABC script.
 - ``partition_second_place.rst`` covers the partition with the new merge
   fuse, the ``scan_en`` constraint and the smaller outline.
+- ``partition_third_place.rst`` covers the partition on its 194.40 um
+  outline, as CI places it.
 - ``top_first_place.rst`` covers the top's two failed runs and its first
   placement.
 
