@@ -92,9 +92,9 @@ set_output_delay {*}$core -max $outside [get_ports scan_out[*]]
 
 # scan_en reaches every scan flop, and it only changes between shift and
 # capture under the 10 ns test clock; in functional operation it is held at
-# 0. Its setup is therefore given ten core cycles here, about one test clock
-# period, while hold keeps the single-cycle check. The sign-off shift mode
-# times the same paths at the real 10 ns period, so this exception never
-# reaches sign-off.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold  9  -from [get_ports scan_en]
+# 0. Its setup is therefore given ten cycles of the capturing clock here, at
+# least one test clock period, while hold keeps the single-cycle check. The
+# sign-off shift mode times the same paths at the real 10 ns period, so this
+# exception never reaches sign-off.
+set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+set_multicycle_path -hold  -end 9  -from [get_ports scan_en]

@@ -28,6 +28,7 @@ top_grid_m5              grid, failed   --       --        --     --       --   
 top_channel_rows         placed, failed --       --        --     --       --    --     --
 top_channel_blockage     placed, check  -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
 top_first_place          placed         -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
+top_second_place         placed         -243.2   -11.0     -8,084 --       --    48.7   47,920
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -40,5 +41,7 @@ Records:
   outline, as CI places it.
 - ``top_first_place.rst`` covers the top's two failed runs and its first
   placement.
+- ``top_second_place.rst`` covers the top on the smaller partition, with the
+  registered pop decision, and a fault in the flow SDC's scan_en multicycle.
 
 Pictures of placed levels are kept beside the records as PNG files.
