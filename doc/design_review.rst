@@ -203,6 +203,10 @@ The table lists every finding in the order in which it was raised.
      - A reset closes a lane's clock gate, so records in the lane never
        see the reset.
      - Every gate enable also takes the reset, the clear pass and BIST.
+       In the partition the reset reaches the gates through the clear
+       pass, which its first edge starts, because a gate clocked near
+       the root cannot meet the ``rst_n`` port's budget (-290 ps after
+       the first clock tree).
      - ``test=core_reset`` (record in every lane stage); four-state
        simulation
    * - R27

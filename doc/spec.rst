@@ -228,7 +228,11 @@ per level by location after global placement. At the top each chain runs
 through the top's own segment and then through ``u_part0`` to ``u_part3``.
 Every bank, ingress macro and warp lane has its own clock gate behind
 ``dpr_clock_gate``, with its test enable on ``scan_en`` and an enable that
-also takes the reset, the clear pass and BIST. Memory BIST runs March C- on
+also takes the reset, the clear pass and BIST. In the partition the reset
+reaches the gates through the clear pass, which the first reset edge starts,
+so the gates are open from the second edge of a reset on. A gate is clocked
+near the root of the tree, and the ``rst_n`` port's budget assumes a register
+clocked at the mean arrival, which the gate's enable pin is not. Memory BIST runs March C- on
 all 20 macros and is started and read through the registers.
 
 8. Verification

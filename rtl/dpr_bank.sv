@@ -39,14 +39,15 @@ module dpr_bank (
   end
 
   // The gate opens for the edge that follows a registered request, which
-  // is the edge at which the macro acts on it.
+  // is the edge at which the macro acts on it. During reset the partition
+  // holds it open through hold_open, so rst_n is not needed here.
   logic gated_clk;
 
   dpr_clock_gate #(
     .DRIVE (4)
   ) u_gate (
     .clk         (clk),
-    .enable      (ce_q || hold_open || !rst_n),
+    .enable      (ce_q || hold_open),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

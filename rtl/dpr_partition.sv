@@ -247,11 +247,15 @@ module dpr_partition #(
   logic        lane_last;
   logic [44:0] lane_update;
 
+  // The first reset edge sets clear_active, which holds the gate open for
+  // the rest of the reset. rst_n itself stays out of the enable, because the
+  // gate is clocked near the root and the port's budget assumes a register
+  // clocked at the mean arrival.
   dpr_clock_gate #(
     .DRIVE (1)
   ) u_lane_gate (
     .clk         (clk),
-    .enable      (lane_active || rec_valid_q || !rst_n || clear_active || bist_run),
+    .enable      (lane_active || rec_valid_q || clear_active || bist_run),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

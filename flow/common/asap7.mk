@@ -78,7 +78,7 @@ export SCAN_EXCLUDE                   = *reset_sync*u_stage*
 export SCAN_REPORT                    = $(REPORTS_DIR)/scan_chains.txt
 export POST_FLOORPLAN_TCL             = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/common/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -87,3 +87,21 @@ export POST_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/common/supply_conne
 export IO_PLACER_H                    = M4
 export IO_PLACER_V                    = M5
 export MIN_ROUTING_LAYER              = M2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built from the placed flops, and timing is repaired in the
+# project's hook once the constraints have been read again on the tree.
+export LEVEL_SDC                      = $(SDC_FILE)
+export PRE_CTS_TCL                    = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
+export POST_CTS_TCL                   = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING         = 1
+export CTS_BUF_LIST                   = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export GDS_ALLOW_EMPTY                = fake.*
