@@ -753,10 +753,18 @@ module dpr_tb;
     ctl_rst_n = 1'b1;
   endtask
 
+  // The design's assertions are gated only by its own reset, which is
+  // unknown until the first reset has reached every synchronizer. They are
+  // held off from time zero and armed once both resets have been asserted
+  // for their minimum lengths, so that a random start state is not taken as
+  // a fault.
+  initial $assertoff(0, dut);
+
   task automatic initial_reset();
     rst_n     = 1'b0;
     ctl_rst_n = 1'b0;
     repeat (2 * CORE_RESET_CYCLES) @(negedge clk);
+    $asserton(0, dut);
     if ($urandom_range(0, 1)) begin
       ctl_rst_n = 1'b1;
       repeat (random_range(0, 3)) @(negedge clk);

@@ -18,9 +18,7 @@ module fakeram_256x64 (
   // Fault target
   always @(dpr_fault_pkg::stuck_macro) begin
     path = $sformatf("%m");
-    targeted = dpr_fault_pkg::stuck_macro.len() > 0 && path.len() >= dpr_fault_pkg::stuck_macro.len() &&
-               path.substr(path.len() - dpr_fault_pkg::stuck_macro.len(), path.len() - 1) ==
-               dpr_fault_pkg::stuck_macro;
+    targeted = dpr_fault_pkg::is_target(path);
   end
 
   function automatic logic [63:0] read_word(logic [7:0] address);
