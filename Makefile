@@ -160,13 +160,17 @@ ci-flow:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks beside the sign-off command
-OWN_CHECKS := scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh
+# The project's own checks beside the sign-off command. Each one runs even
+# when an earlier one failed, so that every check reports.
+OWN_CHECKS := scripts/scan_shift.sh scripts/four_state.sh scripts/latency.sh \
+              scripts/flat_timing.sh scripts/slvt_share.py \
+              "scripts/utilization.py --check" \
+              "scripts/power_sources.py --check --odb build/flow/mastic_dpr/results/6_final.odb"
 
-.PHONY: signoff $(LEVELS:%=signoff-%) own-checks
+.PHONY: signoff $(LEVELS:%=signoff-%) own-checks own-checks-self-test ir-maps
 signoff:
-	$(MAKE) --no-print-directory PARTITION_VIEWS=abstract-dpr_partition \
-	  signoff-dpr_partition signoff-mastic_dpr own-checks
+	$(MAKE) -k --no-print-directory PARTITION_VIEWS=abstract-dpr_partition \
+	  signoff-dpr_partition signoff-mastic_dpr own-checks ir-maps
 
 signoff-dpr_partition: views-dpr_partition
 	$(SIGNOFF) run signoff/dpr_partition.toml -j $(CHECK_CORES)
@@ -176,7 +180,20 @@ signoff-mastic_dpr: signoff-dpr_partition views-mastic_dpr
 	$(SIGNOFF) run signoff/mastic_dpr.toml -j $(CHECK_CORES)
 
 own-checks: views
+	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  test -x $$check || { echo "$$check does not exist"; exit 1; }; \
-	  $$check; \
-	done
+	  echo "own-checks: $$check"; \
+	  $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each own check run once on a bad input, where it must fail
+own-checks-self-test:
+	scripts/slvt_share.py --self-test
+	scripts/utilization.py --self-test
+	scripts/power_sources.py --self-test
+	scripts/ir_maps.py --self-test
+	scripts/flat_timing.sh --self-test
+
+ir-maps:
+	scripts/ir_maps.py

@@ -24,6 +24,11 @@ if {[llength $banks] != 4} {
 
 set bank_width  16.72
 set bank_height 42.0
+
+# Banks in a column stand 2.16 um (eight rows) apart. Abutted, the router
+# left the lowest read-data pin of the upper bank too close to the lower
+# bank's obstruction on M4 (two spacing violations after detailed routing).
+set bank_gap    2.16
 set core_west   [expr {[$core xMin] / double($dbu)}]
 set core_east   [expr {[$core xMax] / double($dbu)}]
 set core_south  [expr {[$core yMin] / double($dbu)}]
@@ -32,7 +37,7 @@ set core_south  [expr {[$core yMin] / double($dbu)}]
 foreach name $banks index {0 1 2 3} {
   set column [expr {$index % 2}]
   set row    [expr {$index / 2}]
-  set y      [expr {$core_south + $row * $bank_height}]
+  set y      [expr {$core_south + $row * ($bank_height + $bank_gap)}]
   if {$column == 0} {
     place_macro -macro_name $name -location [list $core_west $y] -orientation MY
   } else {
