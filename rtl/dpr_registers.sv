@@ -316,19 +316,24 @@ module dpr_registers (
 
   logic tile_irq;
   logic bist_irq;
+  logic irq_q;
 
   // A set in the same cycle as a write-one-to-clear wins.
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
       tile_irq <= 1'b0;
       bist_irq <= 1'b0;
-      irq      <= 1'b0;
+      irq_q    <= 1'b0;
     end else begin
       tile_irq <= tile_counted || (tile_irq && !(status_write && ones_written[8]));
       bist_irq <= bist_ended || (bist_irq && !(status_write && ones_written[9]));
-      irq      <= (tile_irq && tile_ie) || (bist_irq && bist_ie);
+      irq_q    <= (tile_irq && tile_ie) || (bist_irq && bist_ie);
     end
   end
+
+  // Gated like the handshake outputs, so that irq drops at the edge at which
+  // the control reset takes effect, one edge before irq_q clears
+  assign irq = irq_q & rst_n;
 
   // --------------------------------------------------------------------------
   // Read mux
