@@ -189,6 +189,9 @@ own-checks: views
 
 # Each own check run once on a bad input, where it must fail
 own-checks-self-test:
+	scripts/scan_shift.sh --self-test
+	scripts/four_state.sh --self-test
+	scripts/latency.sh --self-test
 	scripts/slvt_share.py --self-test
 	scripts/utilization.py --self-test
 	scripts/power_sources.py --self-test
