@@ -187,11 +187,13 @@ own-checks: views
 	done; \
 	test $$failed -eq 0
 
-# Each own check run once on a bad input, where it must fail
+# Each own check run once on a bad input, where it must fail. The
+# simulations exit 1 on their broken input; the other scripts check their own
+# failure and exit 0.
 own-checks-self-test:
-	scripts/scan_shift.sh --self-test
-	scripts/four_state.sh --self-test
-	scripts/latency.sh --self-test
+	! scripts/scan_shift.sh --self-test
+	! scripts/four_state.sh --self-test
+	! scripts/latency.sh --self-test
 	scripts/slvt_share.py --self-test
 	scripts/utilization.py --self-test
 	scripts/power_sources.py --self-test
