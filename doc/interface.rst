@@ -409,12 +409,16 @@ Quantity                                  Cycles     Notes
 ========================================= ========== ============================
 L_DRAIN: end of scatter to first egress   see 7.1    cycles of ``clk``
 beat
-Macro read of the word holding a pixel's  at most 20 in lock-step in all four
-centre to the egress beat of that pixel              partitions
+Centre-row read of the word holding a     at most 20 in lock-step in all four
+pixel to the egress beat of that pixel               partitions
 ========================================= ========== ============================
 
-The end of scatter is the first cycle in which the top sees all four
-partitions' end markers retired with no write pending.
+The end of scatter is the cycle after the one in which all four
+``marker_done`` outputs of the partitions are 1, which is the first cycle in
+which the top's own register of them shows every end marker retired with no
+write pending. The same word is also read earlier for the halo and as a
+neighbouring row, up to 27 cycles before the beat, and those reads are not
+bound by the 20-cycle figure.
 
 6. Resets
 =========
