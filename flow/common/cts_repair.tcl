@@ -10,8 +10,13 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
-# Setup first, then hold with the slow and fast corners loaded
-repair_timing_helper
+# Setup first, then hold with the slow and fast corners loaded. A run that
+# sets CTS_SETUP_ONLY leaves hold to a later stage.
+if {[info exists ::env(CTS_SETUP_ONLY)] && $::env(CTS_SETUP_ONLY)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

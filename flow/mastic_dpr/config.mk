@@ -13,12 +13,21 @@ MACRO_NAMES             = fakeregfile_128x64 fakeram_256x64
 # Partition views
 # ----------------------------------------------------------------------------
 
-# Abstract and timing views of the placed partition, one Liberty file per
-# corner, each written in a session of its own.
+# Abstract and timing views of the partition, one Liberty file per corner,
+# each written in a session of its own. The flow reads run-time copies of
+# the Liberty views, in which a clock pin written without a tree gets the
+# load of the partition's root buffer.
 PARTITION_RESULTS       = $(PROJECT_ROOT)/build/flow/dpr_partition/results
+PARTITION_LIB_DIR       = $(PROJECT_ROOT)/build/flow/$(DESIGN_NAME)/partition_views
+PARTITION_LIB_BUILD    := $(shell tclsh $(PROJECT_ROOT)/flow/mastic_dpr/partition_views.tcl \
+                             $(PARTITION_RESULTS) $(PARTITION_LIB_DIR) >/dev/null || echo failed)
+ifneq ($(PARTITION_LIB_BUILD),)
+  $(error partition Liberty copies could not be written from $(PARTITION_RESULTS))
+endif
+
 BLOCK_LEFS              = $(PARTITION_RESULTS)/dpr_partition.lef
-BLOCK_SLOW_LIBS         = $(PARTITION_RESULTS)/dpr_partition_slow.lib
-BLOCK_FAST_LIBS         = $(PARTITION_RESULTS)/dpr_partition_fast.lib
+BLOCK_SLOW_LIBS         = $(PARTITION_LIB_DIR)/dpr_partition_slow.lib
+BLOCK_FAST_LIBS         = $(PARTITION_LIB_DIR)/dpr_partition_fast.lib
 
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
@@ -38,10 +47,23 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/mastic_dpr.flow.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four partitions and three 5 um channels set the width, and 54% with the
-# partitions at their outline sets the height.
-export DIE_AREA         = 0 0 840.132 393.12
-export CORE_AREA        = 2.16 2.16 837.972 390.96
+# The row of four partitions and three 5 um channels sets the width, and 54%
+# with the partitions at their outline sets the height:
+#
+#   partitions       4 x 194.40 x 194.40                =  151,165 um2
+#   ingress macros   4 x 8.36 x 33.60                   =    1,124 um2
+#   top cells        5,420 placed, +15% tree and repair =    6,230 um2
+#   taps             strip rows only                    =      420 um2
+#   total                                               =  158,940 um2
+#
+#   core area        158,940 / 0.54                     =  294,330 um2
+#   core width       4 x 194.40 + 3 x 5 = 792.60, on the site grid 792.936 um
+#   core height      294,330 / 792.936 = 371.2, in whole rows 371.52 um
+#
+# The north strip above the partitions and their channel is then about
+# 172 um tall.
+export DIE_AREA         = 0 0 797.256 375.84
+export CORE_AREA        = 2.16 2.16 795.096 373.68
 
 # ----------------------------------------------------------------------------
 # Macros, taps and grid
@@ -66,11 +88,27 @@ export SCAN_THROUGH     = u_part0 u_part1 u_part2 u_part3
 # Pins and placement
 # ----------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mastic_dpr/pins.tcl
-export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mastic_dpr/edge_registers.tcl
+export PRE_IO_PLACEMENT_TCL         = $(PROJECT_ROOT)/flow/mastic_dpr/pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/mastic_dpr/edge_release.tcl
+export PLACE_DENSITY                = 0.60
 
 # ----------------------------------------------------------------------------
-# Routing
+# Clock tree
 # ----------------------------------------------------------------------------
 
+# The level's hooks extend the common ones: the macros' clock pins are hung
+# on the built tree at the arrival that each needs, and clk_ctl gets a root
+# delay, before the constraints are read again and timing is repaired.
+export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/mastic_dpr/cts_setup.tcl
+export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/mastic_dpr/cts_repair.tcl
+export PARTITION_SLOW_LIB   = $(BLOCK_SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry the power grid only.
 export MAX_ROUTING_LAYER    = M7
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mastic_dpr/final_report.tcl
+export ADDITIONAL_GDS       = $(PARTITION_RESULTS)/6_final.gds
