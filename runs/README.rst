@@ -10,10 +10,11 @@ Each level is built by OpenROAD-flow-scripts from its own configuration in
 ``flow/``, with eight threads or as two runs of four side by side, into
 ``build/flow/<level>/``. The table below
 lists every run that decided something, in order. Slack is at the slow corner
-(SS, 0.63 V, 100 C) against the 0.943 ns core clock, with estimated placement
-parasitics and ideal clocks. Overflow is the share of routing tiles that the
-placer's routability estimate found over capacity, since no run has reached
-global routing yet. Figures that rest on the banks' typical-only views are
+(SS, 0.63 V, 100 C) against the 0.943 ns core clock. Placed rows use
+estimated placement parasitics and ideal clocks, tree rows the flow's
+estimate after the tree, and routed rows the ``signoff`` run on extracted
+parasitics. Overflow is the share of routing tiles over capacity, from the
+placer's estimate on placed rows and from global routing on routed rows. Figures that rest on the banks' typical-only views are
 estimates.
 
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
@@ -29,6 +30,12 @@ top_channel_rows         placed, failed --       --        --     --       --   
 top_channel_blockage     placed, check  -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
 top_first_place          placed         -425.6   -1,325    -28.2  0.71%    --    54.0   31,999
 top_second_place         placed         -243.2   -11.0     -8,084 --       --    48.7   47,920
+partition_tree_first     tree, stopped  -146     --        --     --       --    --     --
+partition_route_abutted  routed, GDS    +6.7     0         +5.2   0        2     48.3   124,219
+partition_route          routed, GDS    +18.1    0         -0.97  0        0     48.3   124,028
+top_third_place          placed         +0.3     0         -5.2   --       --    53.7   44,375
+top_tree_tap_feed        tree, stopped  -192     -41.3     --     --       --    --     --
+top_tree_port_feed       tree, failed   -43.9    --        -43.9  --       --    --     --
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -44,4 +51,17 @@ Records:
 - ``top_second_place.rst`` covers the top on the smaller partition, with the
   registered pop decision, and a fault in the flow SDC's scan_en multicycle.
 
-Pictures of placed levels are kept beside the records as PNG files.
+- ``partition_tree_route.rst`` covers the partition's clock tree, the
+  clock gate enables that the first tree showed, and its routing. The
+  routed rows give the ``signoff`` run's figures at SS (setup) and FF
+  (hold); ``partition_route_abutted`` had its banks abutted in each column.
+- ``top_third_place.rst`` covers the top on its resized outline with the
+  stream port registers at the edges.
+- ``top_tree_route.rst`` covers the top's clock trees on the routed
+  partition views, and the setup-only run taken on to routing.
+
+``signoff.csv`` holds the partition's main figures as ``signoff run
+--record`` wrote them, for the sign-off command's record check.
+
+Pictures of placed levels are kept beside the records as PNG files, with
+``dpr_partition_route.png`` from the routed partition.

@@ -71,10 +71,52 @@ their enables. The bench passed all twelve runs, and coverage and mutants
 passed on the partition's configuration, after the change. The run was
 stopped, and the partition was built again from synthesis.
 
-4. Not checked
-==============
+4. Routing and sign-off
+=======================
 
-The clock-gating checks of the new tree were read only through the flow's
-worst slack. The SLVT share after the repairs at the tree and at global
-route (1,295 more cells moved to a faster threshold) was not measured at
-this stage.
+Detailed routing of this run left two M4 spacing faults where the lowest
+read-data pin of each upper bank met the obstruction of the bank below it,
+since the banks of a column were abutted. The banks now stand 2.16 um apart,
+and the partition was placed, given its tree and routed again from the same
+netlist, with no routing fault. The table gives both routed runs as the
+``signoff`` command measured them.
+
+================================ ============== ==============
+Figure                           Banks abutted  Banks apart
+================================ ============== ==============
+Setup WNS, func, SS              +6.7 ps        +18.1 ps
+Hold WNS, func, FF               +5.2 ps        -0.97 ps
+Router violations                2              0
+DRC markers judged               0              0
+Static IR drop                   0.53%          0.54%
+Power in the scatter window      47.1 mW        47.0 mW
+Clock latency at SS              426 ps         428 ps
+Register clock skew              53 ps          62 ps
+================================ ============== ==============
+
+The second run's one hold miss is on ``upd_in_data[40]``, an input port into
+its boundary register, in both modes.
+
+5. Areas for the outline
+========================
+
+The second routed run gives these areas, from which the outline is fixed for
+the specified 53%.
+
+================================ ==============
+Item                             Area
+================================ ==============
+Standard cells                   14,922 um2
+Banks                            2,809 um2
+Core                             36,956 um2
+Utilization                      48.3%
+Core for 53%                     33,457 um2 (182.9 um square)
+================================ ==============
+
+6. Not checked
+
+The SLVT share of the routed partition has not been measured, because
+``scripts/slvt_share.py`` needs the top's final netlist as well. The
+``signoff`` run's gate simulation passed every bench run on this
+partition's netlists only after the testbench changes of commit 3635b4a and
+the gated ``irq``; before them it failed from random and all-ones starts.
