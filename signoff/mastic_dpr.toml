@@ -138,142 +138,198 @@ to_ns    = "scatter_end_ns"
 # Each bump feeds the M9 straps of its net under its 16 um pad, at five
 # points along each strap.
 sources.VDD = [
-  ["M9", 20.860, 15.160], ["M9", 20.860, 18.360], ["M9", 20.860, 21.560], ["M9", 20.860, 24.760], ["M9", 20.860, 27.960],
-  ["M9", 20.860, 115.160], ["M9", 20.860, 118.360], ["M9", 20.860, 121.560], ["M9", 20.860, 124.760], ["M9", 20.860, 127.960],
-  ["M9", 20.860, 215.160], ["M9", 20.860, 218.360], ["M9", 20.860, 221.560], ["M9", 20.860, 224.760], ["M9", 20.860, 227.960],
-  ["M9", 20.860, 315.160], ["M9", 20.860, 318.360], ["M9", 20.860, 321.560], ["M9", 20.860, 324.760], ["M9", 20.860, 327.960],
-  ["M9", 70.860, 65.160], ["M9", 70.860, 68.360], ["M9", 70.860, 71.560], ["M9", 70.860, 74.760], ["M9", 70.860, 77.960],
-  ["M9", 70.860, 165.160], ["M9", 70.860, 168.360], ["M9", 70.860, 171.560], ["M9", 70.860, 174.760], ["M9", 70.860, 177.960],
-  ["M9", 70.860, 265.160], ["M9", 70.860, 268.360], ["M9", 70.860, 271.560], ["M9", 70.860, 274.760], ["M9", 70.860, 277.960],
-  ["M9", 70.860, 365.160], ["M9", 70.860, 368.360], ["M9", 70.860, 371.560], ["M9", 70.860, 374.760], ["M9", 70.860, 377.960],
-  ["M9", 120.860, 15.160], ["M9", 120.860, 18.360], ["M9", 120.860, 21.560], ["M9", 120.860, 24.760], ["M9", 120.860, 27.960],
-  ["M9", 120.860, 115.160], ["M9", 120.860, 118.360], ["M9", 120.860, 121.560], ["M9", 120.860, 124.760], ["M9", 120.860, 127.960],
-  ["M9", 120.860, 215.160], ["M9", 120.860, 218.360], ["M9", 120.860, 221.560], ["M9", 120.860, 224.760], ["M9", 120.860, 227.960],
-  ["M9", 120.860, 315.160], ["M9", 120.860, 318.360], ["M9", 120.860, 321.560], ["M9", 120.860, 324.760], ["M9", 120.860, 327.960],
-  ["M9", 170.860, 65.160], ["M9", 170.860, 68.360], ["M9", 170.860, 71.560], ["M9", 170.860, 74.760], ["M9", 170.860, 77.960],
-  ["M9", 170.860, 165.160], ["M9", 170.860, 168.360], ["M9", 170.860, 171.560], ["M9", 170.860, 174.760], ["M9", 170.860, 177.960],
-  ["M9", 170.860, 265.160], ["M9", 170.860, 268.360], ["M9", 170.860, 271.560], ["M9", 170.860, 274.760], ["M9", 170.860, 277.960],
-  ["M9", 170.860, 365.160], ["M9", 170.860, 368.360], ["M9", 170.860, 371.560], ["M9", 170.860, 374.760], ["M9", 170.860, 377.960],
-  ["M9", 220.860, 15.160], ["M9", 220.860, 18.360], ["M9", 220.860, 21.560], ["M9", 220.860, 24.760], ["M9", 220.860, 27.960],
-  ["M9", 220.860, 115.160], ["M9", 220.860, 118.360], ["M9", 220.860, 121.560], ["M9", 220.860, 124.760], ["M9", 220.860, 127.960],
-  ["M9", 220.860, 215.160], ["M9", 220.860, 218.360], ["M9", 220.860, 221.560], ["M9", 220.860, 224.760], ["M9", 220.860, 227.960],
-  ["M9", 220.860, 315.160], ["M9", 220.860, 318.360], ["M9", 220.860, 321.560], ["M9", 220.860, 324.760], ["M9", 220.860, 327.960],
-  ["M9", 270.860, 65.160], ["M9", 270.860, 68.360], ["M9", 270.860, 71.560], ["M9", 270.860, 74.760], ["M9", 270.860, 77.960],
-  ["M9", 270.860, 165.160], ["M9", 270.860, 168.360], ["M9", 270.860, 171.560], ["M9", 270.860, 174.760], ["M9", 270.860, 177.960],
-  ["M9", 270.860, 265.160], ["M9", 270.860, 268.360], ["M9", 270.860, 271.560], ["M9", 270.860, 274.760], ["M9", 270.860, 277.960],
-  ["M9", 270.860, 365.160], ["M9", 270.860, 368.360], ["M9", 270.860, 371.560], ["M9", 270.860, 374.760], ["M9", 270.860, 377.960],
-  ["M9", 320.860, 15.160], ["M9", 320.860, 18.360], ["M9", 320.860, 21.560], ["M9", 320.860, 24.760], ["M9", 320.860, 27.960],
-  ["M9", 320.860, 115.160], ["M9", 320.860, 118.360], ["M9", 320.860, 121.560], ["M9", 320.860, 124.760], ["M9", 320.860, 127.960],
-  ["M9", 320.860, 215.160], ["M9", 320.860, 218.360], ["M9", 320.860, 221.560], ["M9", 320.860, 224.760], ["M9", 320.860, 227.960],
-  ["M9", 320.860, 315.160], ["M9", 320.860, 318.360], ["M9", 320.860, 321.560], ["M9", 320.860, 324.760], ["M9", 320.860, 327.960],
-  ["M9", 370.860, 65.160], ["M9", 370.860, 68.360], ["M9", 370.860, 71.560], ["M9", 370.860, 74.760], ["M9", 370.860, 77.960],
-  ["M9", 370.860, 165.160], ["M9", 370.860, 168.360], ["M9", 370.860, 171.560], ["M9", 370.860, 174.760], ["M9", 370.860, 177.960],
-  ["M9", 370.860, 265.160], ["M9", 370.860, 268.360], ["M9", 370.860, 271.560], ["M9", 370.860, 274.760], ["M9", 370.860, 277.960],
-  ["M9", 370.860, 365.160], ["M9", 370.860, 368.360], ["M9", 370.860, 371.560], ["M9", 370.860, 374.760], ["M9", 370.860, 377.960],
-  ["M9", 420.860, 15.160], ["M9", 420.860, 18.360], ["M9", 420.860, 21.560], ["M9", 420.860, 24.760], ["M9", 420.860, 27.960],
-  ["M9", 420.860, 115.160], ["M9", 420.860, 118.360], ["M9", 420.860, 121.560], ["M9", 420.860, 124.760], ["M9", 420.860, 127.960],
-  ["M9", 420.860, 215.160], ["M9", 420.860, 218.360], ["M9", 420.860, 221.560], ["M9", 420.860, 224.760], ["M9", 420.860, 227.960],
-  ["M9", 420.860, 315.160], ["M9", 420.860, 318.360], ["M9", 420.860, 321.560], ["M9", 420.860, 324.760], ["M9", 420.860, 327.960],
-  ["M9", 470.860, 65.160], ["M9", 470.860, 68.360], ["M9", 470.860, 71.560], ["M9", 470.860, 74.760], ["M9", 470.860, 77.960],
-  ["M9", 470.860, 165.160], ["M9", 470.860, 168.360], ["M9", 470.860, 171.560], ["M9", 470.860, 174.760], ["M9", 470.860, 177.960],
-  ["M9", 470.860, 265.160], ["M9", 470.860, 268.360], ["M9", 470.860, 271.560], ["M9", 470.860, 274.760], ["M9", 470.860, 277.960],
-  ["M9", 470.860, 365.160], ["M9", 470.860, 368.360], ["M9", 470.860, 371.560], ["M9", 470.860, 374.760], ["M9", 470.860, 377.960],
-  ["M9", 520.860, 15.160], ["M9", 520.860, 18.360], ["M9", 520.860, 21.560], ["M9", 520.860, 24.760], ["M9", 520.860, 27.960],
-  ["M9", 520.860, 115.160], ["M9", 520.860, 118.360], ["M9", 520.860, 121.560], ["M9", 520.860, 124.760], ["M9", 520.860, 127.960],
-  ["M9", 520.860, 215.160], ["M9", 520.860, 218.360], ["M9", 520.860, 221.560], ["M9", 520.860, 224.760], ["M9", 520.860, 227.960],
-  ["M9", 520.860, 315.160], ["M9", 520.860, 318.360], ["M9", 520.860, 321.560], ["M9", 520.860, 324.760], ["M9", 520.860, 327.960],
-  ["M9", 570.860, 65.160], ["M9", 570.860, 68.360], ["M9", 570.860, 71.560], ["M9", 570.860, 74.760], ["M9", 570.860, 77.960],
-  ["M9", 570.860, 165.160], ["M9", 570.860, 168.360], ["M9", 570.860, 171.560], ["M9", 570.860, 174.760], ["M9", 570.860, 177.960],
-  ["M9", 570.860, 265.160], ["M9", 570.860, 268.360], ["M9", 570.860, 271.560], ["M9", 570.860, 274.760], ["M9", 570.860, 277.960],
-  ["M9", 570.860, 365.160], ["M9", 570.860, 368.360], ["M9", 570.860, 371.560], ["M9", 570.860, 374.760], ["M9", 570.860, 377.960],
-  ["M9", 620.860, 15.160], ["M9", 620.860, 18.360], ["M9", 620.860, 21.560], ["M9", 620.860, 24.760], ["M9", 620.860, 27.960],
-  ["M9", 620.860, 115.160], ["M9", 620.860, 118.360], ["M9", 620.860, 121.560], ["M9", 620.860, 124.760], ["M9", 620.860, 127.960],
-  ["M9", 620.860, 215.160], ["M9", 620.860, 218.360], ["M9", 620.860, 221.560], ["M9", 620.860, 224.760], ["M9", 620.860, 227.960],
-  ["M9", 620.860, 315.160], ["M9", 620.860, 318.360], ["M9", 620.860, 321.560], ["M9", 620.860, 324.760], ["M9", 620.860, 327.960],
-  ["M9", 670.860, 65.160], ["M9", 670.860, 68.360], ["M9", 670.860, 71.560], ["M9", 670.860, 74.760], ["M9", 670.860, 77.960],
-  ["M9", 670.860, 165.160], ["M9", 670.860, 168.360], ["M9", 670.860, 171.560], ["M9", 670.860, 174.760], ["M9", 670.860, 177.960],
-  ["M9", 670.860, 265.160], ["M9", 670.860, 268.360], ["M9", 670.860, 271.560], ["M9", 670.860, 274.760], ["M9", 670.860, 277.960],
-  ["M9", 670.860, 365.160], ["M9", 670.860, 368.360], ["M9", 670.860, 371.560], ["M9", 670.860, 374.760], ["M9", 670.860, 377.960],
-  ["M9", 720.860, 15.160], ["M9", 720.860, 18.360], ["M9", 720.860, 21.560], ["M9", 720.860, 24.760], ["M9", 720.860, 27.960],
-  ["M9", 720.860, 115.160], ["M9", 720.860, 118.360], ["M9", 720.860, 121.560], ["M9", 720.860, 124.760], ["M9", 720.860, 127.960],
-  ["M9", 720.860, 215.160], ["M9", 720.860, 218.360], ["M9", 720.860, 221.560], ["M9", 720.860, 224.760], ["M9", 720.860, 227.960],
-  ["M9", 720.860, 315.160], ["M9", 720.860, 318.360], ["M9", 720.860, 321.560], ["M9", 720.860, 324.760], ["M9", 720.860, 327.960],
-  ["M9", 770.860, 65.160], ["M9", 770.860, 68.360], ["M9", 770.860, 71.560], ["M9", 770.860, 74.760], ["M9", 770.860, 77.960],
-  ["M9", 770.860, 165.160], ["M9", 770.860, 168.360], ["M9", 770.860, 171.560], ["M9", 770.860, 174.760], ["M9", 770.860, 177.960],
-  ["M9", 770.860, 265.160], ["M9", 770.860, 268.360], ["M9", 770.860, 271.560], ["M9", 770.860, 274.760], ["M9", 770.860, 277.960],
-  ["M9", 770.860, 365.160], ["M9", 770.860, 368.360], ["M9", 770.860, 371.560], ["M9", 770.860, 374.760], ["M9", 770.860, 377.960],
-  ["M9", 820.860, 15.160], ["M9", 820.860, 18.360], ["M9", 820.860, 21.560], ["M9", 820.860, 24.760], ["M9", 820.860, 27.960],
-  ["M9", 820.860, 115.160], ["M9", 820.860, 118.360], ["M9", 820.860, 121.560], ["M9", 820.860, 124.760], ["M9", 820.860, 127.960],
-  ["M9", 820.860, 215.160], ["M9", 820.860, 218.360], ["M9", 820.860, 221.560], ["M9", 820.860, 224.760], ["M9", 820.860, 227.960],
-  ["M9", 820.860, 315.160], ["M9", 820.860, 318.360], ["M9", 820.860, 321.560], ["M9", 820.860, 324.760], ["M9", 820.860, 327.960],
+  ["M9", 20.860, 6.520], ["M9", 20.860, 9.720], ["M9", 20.860, 12.920], ["M9", 20.860, 16.120], ["M9", 20.860, 19.320],
+  ["M9", 20.860, 106.520], ["M9", 20.860, 109.720], ["M9", 20.860, 112.920], ["M9", 20.860, 116.120], ["M9", 20.860, 119.320],
+  ["M9", 20.860, 206.520], ["M9", 20.860, 209.720], ["M9", 20.860, 212.920], ["M9", 20.860, 216.120], ["M9", 20.860, 219.320],
+  ["M9", 20.860, 306.520], ["M9", 20.860, 309.720], ["M9", 20.860, 312.920], ["M9", 20.860, 316.120], ["M9", 20.860, 319.320],
+  ["M9", 70.860, 56.520], ["M9", 70.860, 59.720], ["M9", 70.860, 62.920], ["M9", 70.860, 66.120], ["M9", 70.860, 69.320],
+  ["M9", 70.860, 156.520], ["M9", 70.860, 159.720], ["M9", 70.860, 162.920], ["M9", 70.860, 166.120], ["M9", 70.860, 169.320],
+  ["M9", 70.860, 256.520], ["M9", 70.860, 259.720], ["M9", 70.860, 262.920], ["M9", 70.860, 266.120], ["M9", 70.860, 269.320],
+  ["M9", 70.860, 356.520], ["M9", 70.860, 359.720], ["M9", 70.860, 362.920], ["M9", 70.860, 366.120], ["M9", 70.860, 369.320],
+  ["M9", 120.860, 6.520], ["M9", 120.860, 9.720], ["M9", 120.860, 12.920], ["M9", 120.860, 16.120], ["M9", 120.860, 19.320],
+  ["M9", 120.860, 106.520], ["M9", 120.860, 109.720], ["M9", 120.860, 112.920], ["M9", 120.860, 116.120], ["M9", 120.860, 119.320],
+  ["M9", 120.860, 206.520], ["M9", 120.860, 209.720], ["M9", 120.860, 212.920], ["M9", 120.860, 216.120], ["M9", 120.860, 219.320],
+  ["M9", 120.860, 306.520], ["M9", 120.860, 309.720], ["M9", 120.860, 312.920], ["M9", 120.860, 316.120], ["M9", 120.860, 319.320],
+  ["M9", 170.860, 56.520], ["M9", 170.860, 59.720], ["M9", 170.860, 62.920], ["M9", 170.860, 66.120], ["M9", 170.860, 69.320],
+  ["M9", 170.860, 156.520], ["M9", 170.860, 159.720], ["M9", 170.860, 162.920], ["M9", 170.860, 166.120], ["M9", 170.860, 169.320],
+  ["M9", 170.860, 256.520], ["M9", 170.860, 259.720], ["M9", 170.860, 262.920], ["M9", 170.860, 266.120], ["M9", 170.860, 269.320],
+  ["M9", 170.860, 356.520], ["M9", 170.860, 359.720], ["M9", 170.860, 362.920], ["M9", 170.860, 366.120], ["M9", 170.860, 369.320],
+  ["M9", 220.860, 6.520], ["M9", 220.860, 9.720], ["M9", 220.860, 12.920], ["M9", 220.860, 16.120], ["M9", 220.860, 19.320],
+  ["M9", 220.860, 106.520], ["M9", 220.860, 109.720], ["M9", 220.860, 112.920], ["M9", 220.860, 116.120], ["M9", 220.860, 119.320],
+  ["M9", 220.860, 206.520], ["M9", 220.860, 209.720], ["M9", 220.860, 212.920], ["M9", 220.860, 216.120], ["M9", 220.860, 219.320],
+  ["M9", 220.860, 306.520], ["M9", 220.860, 309.720], ["M9", 220.860, 312.920], ["M9", 220.860, 316.120], ["M9", 220.860, 319.320],
+  ["M9", 270.860, 56.520], ["M9", 270.860, 59.720], ["M9", 270.860, 62.920], ["M9", 270.860, 66.120], ["M9", 270.860, 69.320],
+  ["M9", 270.860, 156.520], ["M9", 270.860, 159.720], ["M9", 270.860, 162.920], ["M9", 270.860, 166.120], ["M9", 270.860, 169.320],
+  ["M9", 270.860, 256.520], ["M9", 270.860, 259.720], ["M9", 270.860, 262.920], ["M9", 270.860, 266.120], ["M9", 270.860, 269.320],
+  ["M9", 270.860, 356.520], ["M9", 270.860, 359.720], ["M9", 270.860, 362.920], ["M9", 270.860, 366.120], ["M9", 270.860, 369.320],
+  ["M9", 320.860, 6.520], ["M9", 320.860, 9.720], ["M9", 320.860, 12.920], ["M9", 320.860, 16.120], ["M9", 320.860, 19.320],
+  ["M9", 320.860, 106.520], ["M9", 320.860, 109.720], ["M9", 320.860, 112.920], ["M9", 320.860, 116.120], ["M9", 320.860, 119.320],
+  ["M9", 320.860, 206.520], ["M9", 320.860, 209.720], ["M9", 320.860, 212.920], ["M9", 320.860, 216.120], ["M9", 320.860, 219.320],
+  ["M9", 320.860, 306.520], ["M9", 320.860, 309.720], ["M9", 320.860, 312.920], ["M9", 320.860, 316.120], ["M9", 320.860, 319.320],
+  ["M9", 370.860, 56.520], ["M9", 370.860, 59.720], ["M9", 370.860, 62.920], ["M9", 370.860, 66.120], ["M9", 370.860, 69.320],
+  ["M9", 370.860, 156.520], ["M9", 370.860, 159.720], ["M9", 370.860, 162.920], ["M9", 370.860, 166.120], ["M9", 370.860, 169.320],
+  ["M9", 370.860, 256.520], ["M9", 370.860, 259.720], ["M9", 370.860, 262.920], ["M9", 370.860, 266.120], ["M9", 370.860, 269.320],
+  ["M9", 370.860, 356.520], ["M9", 370.860, 359.720], ["M9", 370.860, 362.920], ["M9", 370.860, 366.120], ["M9", 370.860, 369.320],
+  ["M9", 420.860, 6.520], ["M9", 420.860, 9.720], ["M9", 420.860, 12.920], ["M9", 420.860, 16.120], ["M9", 420.860, 19.320],
+  ["M9", 420.860, 106.520], ["M9", 420.860, 109.720], ["M9", 420.860, 112.920], ["M9", 420.860, 116.120], ["M9", 420.860, 119.320],
+  ["M9", 420.860, 206.520], ["M9", 420.860, 209.720], ["M9", 420.860, 212.920], ["M9", 420.860, 216.120], ["M9", 420.860, 219.320],
+  ["M9", 420.860, 306.520], ["M9", 420.860, 309.720], ["M9", 420.860, 312.920], ["M9", 420.860, 316.120], ["M9", 420.860, 319.320],
+  ["M9", 470.860, 56.520], ["M9", 470.860, 59.720], ["M9", 470.860, 62.920], ["M9", 470.860, 66.120], ["M9", 470.860, 69.320],
+  ["M9", 470.860, 156.520], ["M9", 470.860, 159.720], ["M9", 470.860, 162.920], ["M9", 470.860, 166.120], ["M9", 470.860, 169.320],
+  ["M9", 470.860, 256.520], ["M9", 470.860, 259.720], ["M9", 470.860, 262.920], ["M9", 470.860, 266.120], ["M9", 470.860, 269.320],
+  ["M9", 470.860, 356.520], ["M9", 470.860, 359.720], ["M9", 470.860, 362.920], ["M9", 470.860, 366.120], ["M9", 470.860, 369.320],
+  ["M9", 520.860, 6.520], ["M9", 520.860, 9.720], ["M9", 520.860, 12.920], ["M9", 520.860, 16.120], ["M9", 520.860, 19.320],
+  ["M9", 520.860, 106.520], ["M9", 520.860, 109.720], ["M9", 520.860, 112.920], ["M9", 520.860, 116.120], ["M9", 520.860, 119.320],
+  ["M9", 520.860, 206.520], ["M9", 520.860, 209.720], ["M9", 520.860, 212.920], ["M9", 520.860, 216.120], ["M9", 520.860, 219.320],
+  ["M9", 520.860, 306.520], ["M9", 520.860, 309.720], ["M9", 520.860, 312.920], ["M9", 520.860, 316.120], ["M9", 520.860, 319.320],
+  ["M9", 570.860, 56.520], ["M9", 570.860, 59.720], ["M9", 570.860, 62.920], ["M9", 570.860, 66.120], ["M9", 570.860, 69.320],
+  ["M9", 570.860, 156.520], ["M9", 570.860, 159.720], ["M9", 570.860, 162.920], ["M9", 570.860, 166.120], ["M9", 570.860, 169.320],
+  ["M9", 570.860, 256.520], ["M9", 570.860, 259.720], ["M9", 570.860, 262.920], ["M9", 570.860, 266.120], ["M9", 570.860, 269.320],
+  ["M9", 570.860, 356.520], ["M9", 570.860, 359.720], ["M9", 570.860, 362.920], ["M9", 570.860, 366.120], ["M9", 570.860, 369.320],
+  ["M9", 620.860, 6.520], ["M9", 620.860, 9.720], ["M9", 620.860, 12.920], ["M9", 620.860, 16.120], ["M9", 620.860, 19.320],
+  ["M9", 620.860, 106.520], ["M9", 620.860, 109.720], ["M9", 620.860, 112.920], ["M9", 620.860, 116.120], ["M9", 620.860, 119.320],
+  ["M9", 620.860, 206.520], ["M9", 620.860, 209.720], ["M9", 620.860, 212.920], ["M9", 620.860, 216.120], ["M9", 620.860, 219.320],
+  ["M9", 620.860, 306.520], ["M9", 620.860, 309.720], ["M9", 620.860, 312.920], ["M9", 620.860, 316.120], ["M9", 620.860, 319.320],
+  ["M9", 670.860, 56.520], ["M9", 670.860, 59.720], ["M9", 670.860, 62.920], ["M9", 670.860, 66.120], ["M9", 670.860, 69.320],
+  ["M9", 670.860, 156.520], ["M9", 670.860, 159.720], ["M9", 670.860, 162.920], ["M9", 670.860, 166.120], ["M9", 670.860, 169.320],
+  ["M9", 670.860, 256.520], ["M9", 670.860, 259.720], ["M9", 670.860, 262.920], ["M9", 670.860, 266.120], ["M9", 670.860, 269.320],
+  ["M9", 670.860, 356.520], ["M9", 670.860, 359.720], ["M9", 670.860, 362.920], ["M9", 670.860, 366.120], ["M9", 670.860, 369.320],
+  ["M9", 720.860, 6.520], ["M9", 720.860, 9.720], ["M9", 720.860, 12.920], ["M9", 720.860, 16.120], ["M9", 720.860, 19.320],
+  ["M9", 720.860, 106.520], ["M9", 720.860, 109.720], ["M9", 720.860, 112.920], ["M9", 720.860, 116.120], ["M9", 720.860, 119.320],
+  ["M9", 720.860, 206.520], ["M9", 720.860, 209.720], ["M9", 720.860, 212.920], ["M9", 720.860, 216.120], ["M9", 720.860, 219.320],
+  ["M9", 720.860, 306.520], ["M9", 720.860, 309.720], ["M9", 720.860, 312.920], ["M9", 720.860, 316.120], ["M9", 720.860, 319.320],
+  ["M9", 770.860, 56.520], ["M9", 770.860, 59.720], ["M9", 770.860, 62.920], ["M9", 770.860, 66.120], ["M9", 770.860, 69.320],
+  ["M9", 770.860, 156.520], ["M9", 770.860, 159.720], ["M9", 770.860, 162.920], ["M9", 770.860, 166.120], ["M9", 770.860, 169.320],
+  ["M9", 770.860, 256.520], ["M9", 770.860, 259.720], ["M9", 770.860, 262.920], ["M9", 770.860, 266.120], ["M9", 770.860, 269.320],
+  ["M9", 770.860, 356.520], ["M9", 770.860, 359.720], ["M9", 770.860, 362.920], ["M9", 770.860, 366.120], ["M9", 770.860, 369.320],
 ]
 sources.VSS = [
-  ["M9", 17.660, 65.160], ["M9", 17.660, 68.360], ["M9", 17.660, 71.560], ["M9", 17.660, 74.760], ["M9", 17.660, 77.960],
-  ["M9", 17.660, 165.160], ["M9", 17.660, 168.360], ["M9", 17.660, 171.560], ["M9", 17.660, 174.760], ["M9", 17.660, 177.960],
-  ["M9", 17.660, 265.160], ["M9", 17.660, 268.360], ["M9", 17.660, 271.560], ["M9", 17.660, 274.760], ["M9", 17.660, 277.960],
-  ["M9", 17.660, 365.160], ["M9", 17.660, 368.360], ["M9", 17.660, 371.560], ["M9", 17.660, 374.760], ["M9", 17.660, 377.960],
-  ["M9", 67.660, 15.160], ["M9", 67.660, 18.360], ["M9", 67.660, 21.560], ["M9", 67.660, 24.760], ["M9", 67.660, 27.960],
-  ["M9", 67.660, 115.160], ["M9", 67.660, 118.360], ["M9", 67.660, 121.560], ["M9", 67.660, 124.760], ["M9", 67.660, 127.960],
-  ["M9", 67.660, 215.160], ["M9", 67.660, 218.360], ["M9", 67.660, 221.560], ["M9", 67.660, 224.760], ["M9", 67.660, 227.960],
-  ["M9", 67.660, 315.160], ["M9", 67.660, 318.360], ["M9", 67.660, 321.560], ["M9", 67.660, 324.760], ["M9", 67.660, 327.960],
-  ["M9", 117.660, 65.160], ["M9", 117.660, 68.360], ["M9", 117.660, 71.560], ["M9", 117.660, 74.760], ["M9", 117.660, 77.960],
-  ["M9", 117.660, 165.160], ["M9", 117.660, 168.360], ["M9", 117.660, 171.560], ["M9", 117.660, 174.760], ["M9", 117.660, 177.960],
-  ["M9", 117.660, 265.160], ["M9", 117.660, 268.360], ["M9", 117.660, 271.560], ["M9", 117.660, 274.760], ["M9", 117.660, 277.960],
-  ["M9", 117.660, 365.160], ["M9", 117.660, 368.360], ["M9", 117.660, 371.560], ["M9", 117.660, 374.760], ["M9", 117.660, 377.960],
-  ["M9", 167.660, 15.160], ["M9", 167.660, 18.360], ["M9", 167.660, 21.560], ["M9", 167.660, 24.760], ["M9", 167.660, 27.960],
-  ["M9", 167.660, 115.160], ["M9", 167.660, 118.360], ["M9", 167.660, 121.560], ["M9", 167.660, 124.760], ["M9", 167.660, 127.960],
-  ["M9", 167.660, 215.160], ["M9", 167.660, 218.360], ["M9", 167.660, 221.560], ["M9", 167.660, 224.760], ["M9", 167.660, 227.960],
-  ["M9", 167.660, 315.160], ["M9", 167.660, 318.360], ["M9", 167.660, 321.560], ["M9", 167.660, 324.760], ["M9", 167.660, 327.960],
-  ["M9", 217.660, 65.160], ["M9", 217.660, 68.360], ["M9", 217.660, 71.560], ["M9", 217.660, 74.760], ["M9", 217.660, 77.960],
-  ["M9", 217.660, 165.160], ["M9", 217.660, 168.360], ["M9", 217.660, 171.560], ["M9", 217.660, 174.760], ["M9", 217.660, 177.960],
-  ["M9", 217.660, 265.160], ["M9", 217.660, 268.360], ["M9", 217.660, 271.560], ["M9", 217.660, 274.760], ["M9", 217.660, 277.960],
-  ["M9", 217.660, 365.160], ["M9", 217.660, 368.360], ["M9", 217.660, 371.560], ["M9", 217.660, 374.760], ["M9", 217.660, 377.960],
-  ["M9", 267.660, 15.160], ["M9", 267.660, 18.360], ["M9", 267.660, 21.560], ["M9", 267.660, 24.760], ["M9", 267.660, 27.960],
-  ["M9", 267.660, 115.160], ["M9", 267.660, 118.360], ["M9", 267.660, 121.560], ["M9", 267.660, 124.760], ["M9", 267.660, 127.960],
-  ["M9", 267.660, 215.160], ["M9", 267.660, 218.360], ["M9", 267.660, 221.560], ["M9", 267.660, 224.760], ["M9", 267.660, 227.960],
-  ["M9", 267.660, 315.160], ["M9", 267.660, 318.360], ["M9", 267.660, 321.560], ["M9", 267.660, 324.760], ["M9", 267.660, 327.960],
-  ["M9", 317.660, 65.160], ["M9", 317.660, 68.360], ["M9", 317.660, 71.560], ["M9", 317.660, 74.760], ["M9", 317.660, 77.960],
-  ["M9", 317.660, 165.160], ["M9", 317.660, 168.360], ["M9", 317.660, 171.560], ["M9", 317.660, 174.760], ["M9", 317.660, 177.960],
-  ["M9", 317.660, 265.160], ["M9", 317.660, 268.360], ["M9", 317.660, 271.560], ["M9", 317.660, 274.760], ["M9", 317.660, 277.960],
-  ["M9", 317.660, 365.160], ["M9", 317.660, 368.360], ["M9", 317.660, 371.560], ["M9", 317.660, 374.760], ["M9", 317.660, 377.960],
-  ["M9", 367.660, 15.160], ["M9", 367.660, 18.360], ["M9", 367.660, 21.560], ["M9", 367.660, 24.760], ["M9", 367.660, 27.960],
-  ["M9", 367.660, 115.160], ["M9", 367.660, 118.360], ["M9", 367.660, 121.560], ["M9", 367.660, 124.760], ["M9", 367.660, 127.960],
-  ["M9", 367.660, 215.160], ["M9", 367.660, 218.360], ["M9", 367.660, 221.560], ["M9", 367.660, 224.760], ["M9", 367.660, 227.960],
-  ["M9", 367.660, 315.160], ["M9", 367.660, 318.360], ["M9", 367.660, 321.560], ["M9", 367.660, 324.760], ["M9", 367.660, 327.960],
-  ["M9", 417.660, 65.160], ["M9", 417.660, 68.360], ["M9", 417.660, 71.560], ["M9", 417.660, 74.760], ["M9", 417.660, 77.960],
-  ["M9", 417.660, 165.160], ["M9", 417.660, 168.360], ["M9", 417.660, 171.560], ["M9", 417.660, 174.760], ["M9", 417.660, 177.960],
-  ["M9", 417.660, 265.160], ["M9", 417.660, 268.360], ["M9", 417.660, 271.560], ["M9", 417.660, 274.760], ["M9", 417.660, 277.960],
-  ["M9", 417.660, 365.160], ["M9", 417.660, 368.360], ["M9", 417.660, 371.560], ["M9", 417.660, 374.760], ["M9", 417.660, 377.960],
-  ["M9", 467.660, 15.160], ["M9", 467.660, 18.360], ["M9", 467.660, 21.560], ["M9", 467.660, 24.760], ["M9", 467.660, 27.960],
-  ["M9", 467.660, 115.160], ["M9", 467.660, 118.360], ["M9", 467.660, 121.560], ["M9", 467.660, 124.760], ["M9", 467.660, 127.960],
-  ["M9", 467.660, 215.160], ["M9", 467.660, 218.360], ["M9", 467.660, 221.560], ["M9", 467.660, 224.760], ["M9", 467.660, 227.960],
-  ["M9", 467.660, 315.160], ["M9", 467.660, 318.360], ["M9", 467.660, 321.560], ["M9", 467.660, 324.760], ["M9", 467.660, 327.960],
-  ["M9", 517.660, 65.160], ["M9", 517.660, 68.360], ["M9", 517.660, 71.560], ["M9", 517.660, 74.760], ["M9", 517.660, 77.960],
-  ["M9", 517.660, 165.160], ["M9", 517.660, 168.360], ["M9", 517.660, 171.560], ["M9", 517.660, 174.760], ["M9", 517.660, 177.960],
-  ["M9", 517.660, 265.160], ["M9", 517.660, 268.360], ["M9", 517.660, 271.560], ["M9", 517.660, 274.760], ["M9", 517.660, 277.960],
-  ["M9", 517.660, 365.160], ["M9", 517.660, 368.360], ["M9", 517.660, 371.560], ["M9", 517.660, 374.760], ["M9", 517.660, 377.960],
-  ["M9", 567.660, 15.160], ["M9", 567.660, 18.360], ["M9", 567.660, 21.560], ["M9", 567.660, 24.760], ["M9", 567.660, 27.960],
-  ["M9", 567.660, 115.160], ["M9", 567.660, 118.360], ["M9", 567.660, 121.560], ["M9", 567.660, 124.760], ["M9", 567.660, 127.960],
-  ["M9", 567.660, 215.160], ["M9", 567.660, 218.360], ["M9", 567.660, 221.560], ["M9", 567.660, 224.760], ["M9", 567.660, 227.960],
-  ["M9", 567.660, 315.160], ["M9", 567.660, 318.360], ["M9", 567.660, 321.560], ["M9", 567.660, 324.760], ["M9", 567.660, 327.960],
-  ["M9", 617.660, 65.160], ["M9", 617.660, 68.360], ["M9", 617.660, 71.560], ["M9", 617.660, 74.760], ["M9", 617.660, 77.960],
-  ["M9", 617.660, 165.160], ["M9", 617.660, 168.360], ["M9", 617.660, 171.560], ["M9", 617.660, 174.760], ["M9", 617.660, 177.960],
-  ["M9", 617.660, 265.160], ["M9", 617.660, 268.360], ["M9", 617.660, 271.560], ["M9", 617.660, 274.760], ["M9", 617.660, 277.960],
-  ["M9", 617.660, 365.160], ["M9", 617.660, 368.360], ["M9", 617.660, 371.560], ["M9", 617.660, 374.760], ["M9", 617.660, 377.960],
-  ["M9", 667.660, 15.160], ["M9", 667.660, 18.360], ["M9", 667.660, 21.560], ["M9", 667.660, 24.760], ["M9", 667.660, 27.960],
-  ["M9", 667.660, 115.160], ["M9", 667.660, 118.360], ["M9", 667.660, 121.560], ["M9", 667.660, 124.760], ["M9", 667.660, 127.960],
-  ["M9", 667.660, 215.160], ["M9", 667.660, 218.360], ["M9", 667.660, 221.560], ["M9", 667.660, 224.760], ["M9", 667.660, 227.960],
-  ["M9", 667.660, 315.160], ["M9", 667.660, 318.360], ["M9", 667.660, 321.560], ["M9", 667.660, 324.760], ["M9", 667.660, 327.960],
-  ["M9", 717.660, 65.160], ["M9", 717.660, 68.360], ["M9", 717.660, 71.560], ["M9", 717.660, 74.760], ["M9", 717.660, 77.960],
-  ["M9", 717.660, 165.160], ["M9", 717.660, 168.360], ["M9", 717.660, 171.560], ["M9", 717.660, 174.760], ["M9", 717.660, 177.960],
-  ["M9", 717.660, 265.160], ["M9", 717.660, 268.360], ["M9", 717.660, 271.560], ["M9", 717.660, 274.760], ["M9", 717.660, 277.960],
-  ["M9", 717.660, 365.160], ["M9", 717.660, 368.360], ["M9", 717.660, 371.560], ["M9", 717.660, 374.760], ["M9", 717.660, 377.960],
-  ["M9", 767.660, 15.160], ["M9", 767.660, 18.360], ["M9", 767.660, 21.560], ["M9", 767.660, 24.760], ["M9", 767.660, 27.960],
-  ["M9", 767.660, 115.160], ["M9", 767.660, 118.360], ["M9", 767.660, 121.560], ["M9", 767.660, 124.760], ["M9", 767.660, 127.960],
-  ["M9", 767.660, 215.160], ["M9", 767.660, 218.360], ["M9", 767.660, 221.560], ["M9", 767.660, 224.760], ["M9", 767.660, 227.960],
-  ["M9", 767.660, 315.160], ["M9", 767.660, 318.360], ["M9", 767.660, 321.560], ["M9", 767.660, 324.760], ["M9", 767.660, 327.960],
-  ["M9", 817.660, 65.160], ["M9", 817.660, 68.360], ["M9", 817.660, 71.560], ["M9", 817.660, 74.760], ["M9", 817.660, 77.960],
-  ["M9", 817.660, 165.160], ["M9", 817.660, 168.360], ["M9", 817.660, 171.560], ["M9", 817.660, 174.760], ["M9", 817.660, 177.960],
-  ["M9", 817.660, 265.160], ["M9", 817.660, 268.360], ["M9", 817.660, 271.560], ["M9", 817.660, 274.760], ["M9", 817.660, 277.960],
-  ["M9", 817.660, 365.160], ["M9", 817.660, 368.360], ["M9", 817.660, 371.560], ["M9", 817.660, 374.760], ["M9", 817.660, 377.960],
+  ["M9", 17.660, 56.520], ["M9", 17.660, 59.720], ["M9", 17.660, 62.920], ["M9", 17.660, 66.120], ["M9", 17.660, 69.320],
+  ["M9", 30.160, 56.520], ["M9", 30.160, 59.720], ["M9", 30.160, 62.920], ["M9", 30.160, 66.120], ["M9", 30.160, 69.320],
+  ["M9", 17.660, 156.520], ["M9", 17.660, 159.720], ["M9", 17.660, 162.920], ["M9", 17.660, 166.120], ["M9", 17.660, 169.320],
+  ["M9", 30.160, 156.520], ["M9", 30.160, 159.720], ["M9", 30.160, 162.920], ["M9", 30.160, 166.120], ["M9", 30.160, 169.320],
+  ["M9", 17.660, 256.520], ["M9", 17.660, 259.720], ["M9", 17.660, 262.920], ["M9", 17.660, 266.120], ["M9", 17.660, 269.320],
+  ["M9", 30.160, 256.520], ["M9", 30.160, 259.720], ["M9", 30.160, 262.920], ["M9", 30.160, 266.120], ["M9", 30.160, 269.320],
+  ["M9", 17.660, 356.520], ["M9", 17.660, 359.720], ["M9", 17.660, 362.920], ["M9", 17.660, 366.120], ["M9", 17.660, 369.320],
+  ["M9", 30.160, 356.520], ["M9", 30.160, 359.720], ["M9", 30.160, 362.920], ["M9", 30.160, 366.120], ["M9", 30.160, 369.320],
+  ["M9", 67.660, 6.520], ["M9", 67.660, 9.720], ["M9", 67.660, 12.920], ["M9", 67.660, 16.120], ["M9", 67.660, 19.320],
+  ["M9", 80.160, 6.520], ["M9", 80.160, 9.720], ["M9", 80.160, 12.920], ["M9", 80.160, 16.120], ["M9", 80.160, 19.320],
+  ["M9", 67.660, 106.520], ["M9", 67.660, 109.720], ["M9", 67.660, 112.920], ["M9", 67.660, 116.120], ["M9", 67.660, 119.320],
+  ["M9", 80.160, 106.520], ["M9", 80.160, 109.720], ["M9", 80.160, 112.920], ["M9", 80.160, 116.120], ["M9", 80.160, 119.320],
+  ["M9", 67.660, 206.520], ["M9", 67.660, 209.720], ["M9", 67.660, 212.920], ["M9", 67.660, 216.120], ["M9", 67.660, 219.320],
+  ["M9", 80.160, 206.520], ["M9", 80.160, 209.720], ["M9", 80.160, 212.920], ["M9", 80.160, 216.120], ["M9", 80.160, 219.320],
+  ["M9", 67.660, 306.520], ["M9", 67.660, 309.720], ["M9", 67.660, 312.920], ["M9", 67.660, 316.120], ["M9", 67.660, 319.320],
+  ["M9", 80.160, 306.520], ["M9", 80.160, 309.720], ["M9", 80.160, 312.920], ["M9", 80.160, 316.120], ["M9", 80.160, 319.320],
+  ["M9", 117.660, 56.520], ["M9", 117.660, 59.720], ["M9", 117.660, 62.920], ["M9", 117.660, 66.120], ["M9", 117.660, 69.320],
+  ["M9", 130.160, 56.520], ["M9", 130.160, 59.720], ["M9", 130.160, 62.920], ["M9", 130.160, 66.120], ["M9", 130.160, 69.320],
+  ["M9", 117.660, 156.520], ["M9", 117.660, 159.720], ["M9", 117.660, 162.920], ["M9", 117.660, 166.120], ["M9", 117.660, 169.320],
+  ["M9", 130.160, 156.520], ["M9", 130.160, 159.720], ["M9", 130.160, 162.920], ["M9", 130.160, 166.120], ["M9", 130.160, 169.320],
+  ["M9", 117.660, 256.520], ["M9", 117.660, 259.720], ["M9", 117.660, 262.920], ["M9", 117.660, 266.120], ["M9", 117.660, 269.320],
+  ["M9", 130.160, 256.520], ["M9", 130.160, 259.720], ["M9", 130.160, 262.920], ["M9", 130.160, 266.120], ["M9", 130.160, 269.320],
+  ["M9", 117.660, 356.520], ["M9", 117.660, 359.720], ["M9", 117.660, 362.920], ["M9", 117.660, 366.120], ["M9", 117.660, 369.320],
+  ["M9", 130.160, 356.520], ["M9", 130.160, 359.720], ["M9", 130.160, 362.920], ["M9", 130.160, 366.120], ["M9", 130.160, 369.320],
+  ["M9", 167.660, 6.520], ["M9", 167.660, 9.720], ["M9", 167.660, 12.920], ["M9", 167.660, 16.120], ["M9", 167.660, 19.320],
+  ["M9", 180.160, 6.520], ["M9", 180.160, 9.720], ["M9", 180.160, 12.920], ["M9", 180.160, 16.120], ["M9", 180.160, 19.320],
+  ["M9", 167.660, 106.520], ["M9", 167.660, 109.720], ["M9", 167.660, 112.920], ["M9", 167.660, 116.120], ["M9", 167.660, 119.320],
+  ["M9", 180.160, 106.520], ["M9", 180.160, 109.720], ["M9", 180.160, 112.920], ["M9", 180.160, 116.120], ["M9", 180.160, 119.320],
+  ["M9", 167.660, 206.520], ["M9", 167.660, 209.720], ["M9", 167.660, 212.920], ["M9", 167.660, 216.120], ["M9", 167.660, 219.320],
+  ["M9", 180.160, 206.520], ["M9", 180.160, 209.720], ["M9", 180.160, 212.920], ["M9", 180.160, 216.120], ["M9", 180.160, 219.320],
+  ["M9", 167.660, 306.520], ["M9", 167.660, 309.720], ["M9", 167.660, 312.920], ["M9", 167.660, 316.120], ["M9", 167.660, 319.320],
+  ["M9", 180.160, 306.520], ["M9", 180.160, 309.720], ["M9", 180.160, 312.920], ["M9", 180.160, 316.120], ["M9", 180.160, 319.320],
+  ["M9", 217.660, 56.520], ["M9", 217.660, 59.720], ["M9", 217.660, 62.920], ["M9", 217.660, 66.120], ["M9", 217.660, 69.320],
+  ["M9", 230.160, 56.520], ["M9", 230.160, 59.720], ["M9", 230.160, 62.920], ["M9", 230.160, 66.120], ["M9", 230.160, 69.320],
+  ["M9", 217.660, 156.520], ["M9", 217.660, 159.720], ["M9", 217.660, 162.920], ["M9", 217.660, 166.120], ["M9", 217.660, 169.320],
+  ["M9", 230.160, 156.520], ["M9", 230.160, 159.720], ["M9", 230.160, 162.920], ["M9", 230.160, 166.120], ["M9", 230.160, 169.320],
+  ["M9", 217.660, 256.520], ["M9", 217.660, 259.720], ["M9", 217.660, 262.920], ["M9", 217.660, 266.120], ["M9", 217.660, 269.320],
+  ["M9", 230.160, 256.520], ["M9", 230.160, 259.720], ["M9", 230.160, 262.920], ["M9", 230.160, 266.120], ["M9", 230.160, 269.320],
+  ["M9", 217.660, 356.520], ["M9", 217.660, 359.720], ["M9", 217.660, 362.920], ["M9", 217.660, 366.120], ["M9", 217.660, 369.320],
+  ["M9", 230.160, 356.520], ["M9", 230.160, 359.720], ["M9", 230.160, 362.920], ["M9", 230.160, 366.120], ["M9", 230.160, 369.320],
+  ["M9", 267.660, 6.520], ["M9", 267.660, 9.720], ["M9", 267.660, 12.920], ["M9", 267.660, 16.120], ["M9", 267.660, 19.320],
+  ["M9", 280.160, 6.520], ["M9", 280.160, 9.720], ["M9", 280.160, 12.920], ["M9", 280.160, 16.120], ["M9", 280.160, 19.320],
+  ["M9", 267.660, 106.520], ["M9", 267.660, 109.720], ["M9", 267.660, 112.920], ["M9", 267.660, 116.120], ["M9", 267.660, 119.320],
+  ["M9", 280.160, 106.520], ["M9", 280.160, 109.720], ["M9", 280.160, 112.920], ["M9", 280.160, 116.120], ["M9", 280.160, 119.320],
+  ["M9", 267.660, 206.520], ["M9", 267.660, 209.720], ["M9", 267.660, 212.920], ["M9", 267.660, 216.120], ["M9", 267.660, 219.320],
+  ["M9", 280.160, 206.520], ["M9", 280.160, 209.720], ["M9", 280.160, 212.920], ["M9", 280.160, 216.120], ["M9", 280.160, 219.320],
+  ["M9", 267.660, 306.520], ["M9", 267.660, 309.720], ["M9", 267.660, 312.920], ["M9", 267.660, 316.120], ["M9", 267.660, 319.320],
+  ["M9", 280.160, 306.520], ["M9", 280.160, 309.720], ["M9", 280.160, 312.920], ["M9", 280.160, 316.120], ["M9", 280.160, 319.320],
+  ["M9", 317.660, 56.520], ["M9", 317.660, 59.720], ["M9", 317.660, 62.920], ["M9", 317.660, 66.120], ["M9", 317.660, 69.320],
+  ["M9", 330.160, 56.520], ["M9", 330.160, 59.720], ["M9", 330.160, 62.920], ["M9", 330.160, 66.120], ["M9", 330.160, 69.320],
+  ["M9", 317.660, 156.520], ["M9", 317.660, 159.720], ["M9", 317.660, 162.920], ["M9", 317.660, 166.120], ["M9", 317.660, 169.320],
+  ["M9", 330.160, 156.520], ["M9", 330.160, 159.720], ["M9", 330.160, 162.920], ["M9", 330.160, 166.120], ["M9", 330.160, 169.320],
+  ["M9", 317.660, 256.520], ["M9", 317.660, 259.720], ["M9", 317.660, 262.920], ["M9", 317.660, 266.120], ["M9", 317.660, 269.320],
+  ["M9", 330.160, 256.520], ["M9", 330.160, 259.720], ["M9", 330.160, 262.920], ["M9", 330.160, 266.120], ["M9", 330.160, 269.320],
+  ["M9", 317.660, 356.520], ["M9", 317.660, 359.720], ["M9", 317.660, 362.920], ["M9", 317.660, 366.120], ["M9", 317.660, 369.320],
+  ["M9", 330.160, 356.520], ["M9", 330.160, 359.720], ["M9", 330.160, 362.920], ["M9", 330.160, 366.120], ["M9", 330.160, 369.320],
+  ["M9", 367.660, 6.520], ["M9", 367.660, 9.720], ["M9", 367.660, 12.920], ["M9", 367.660, 16.120], ["M9", 367.660, 19.320],
+  ["M9", 380.160, 6.520], ["M9", 380.160, 9.720], ["M9", 380.160, 12.920], ["M9", 380.160, 16.120], ["M9", 380.160, 19.320],
+  ["M9", 367.660, 106.520], ["M9", 367.660, 109.720], ["M9", 367.660, 112.920], ["M9", 367.660, 116.120], ["M9", 367.660, 119.320],
+  ["M9", 380.160, 106.520], ["M9", 380.160, 109.720], ["M9", 380.160, 112.920], ["M9", 380.160, 116.120], ["M9", 380.160, 119.320],
+  ["M9", 367.660, 206.520], ["M9", 367.660, 209.720], ["M9", 367.660, 212.920], ["M9", 367.660, 216.120], ["M9", 367.660, 219.320],
+  ["M9", 380.160, 206.520], ["M9", 380.160, 209.720], ["M9", 380.160, 212.920], ["M9", 380.160, 216.120], ["M9", 380.160, 219.320],
+  ["M9", 367.660, 306.520], ["M9", 367.660, 309.720], ["M9", 367.660, 312.920], ["M9", 367.660, 316.120], ["M9", 367.660, 319.320],
+  ["M9", 380.160, 306.520], ["M9", 380.160, 309.720], ["M9", 380.160, 312.920], ["M9", 380.160, 316.120], ["M9", 380.160, 319.320],
+  ["M9", 417.660, 56.520], ["M9", 417.660, 59.720], ["M9", 417.660, 62.920], ["M9", 417.660, 66.120], ["M9", 417.660, 69.320],
+  ["M9", 430.160, 56.520], ["M9", 430.160, 59.720], ["M9", 430.160, 62.920], ["M9", 430.160, 66.120], ["M9", 430.160, 69.320],
+  ["M9", 417.660, 156.520], ["M9", 417.660, 159.720], ["M9", 417.660, 162.920], ["M9", 417.660, 166.120], ["M9", 417.660, 169.320],
+  ["M9", 430.160, 156.520], ["M9", 430.160, 159.720], ["M9", 430.160, 162.920], ["M9", 430.160, 166.120], ["M9", 430.160, 169.320],
+  ["M9", 417.660, 256.520], ["M9", 417.660, 259.720], ["M9", 417.660, 262.920], ["M9", 417.660, 266.120], ["M9", 417.660, 269.320],
+  ["M9", 430.160, 256.520], ["M9", 430.160, 259.720], ["M9", 430.160, 262.920], ["M9", 430.160, 266.120], ["M9", 430.160, 269.320],
+  ["M9", 417.660, 356.520], ["M9", 417.660, 359.720], ["M9", 417.660, 362.920], ["M9", 417.660, 366.120], ["M9", 417.660, 369.320],
+  ["M9", 430.160, 356.520], ["M9", 430.160, 359.720], ["M9", 430.160, 362.920], ["M9", 430.160, 366.120], ["M9", 430.160, 369.320],
+  ["M9", 467.660, 6.520], ["M9", 467.660, 9.720], ["M9", 467.660, 12.920], ["M9", 467.660, 16.120], ["M9", 467.660, 19.320],
+  ["M9", 480.160, 6.520], ["M9", 480.160, 9.720], ["M9", 480.160, 12.920], ["M9", 480.160, 16.120], ["M9", 480.160, 19.320],
+  ["M9", 467.660, 106.520], ["M9", 467.660, 109.720], ["M9", 467.660, 112.920], ["M9", 467.660, 116.120], ["M9", 467.660, 119.320],
+  ["M9", 480.160, 106.520], ["M9", 480.160, 109.720], ["M9", 480.160, 112.920], ["M9", 480.160, 116.120], ["M9", 480.160, 119.320],
+  ["M9", 467.660, 206.520], ["M9", 467.660, 209.720], ["M9", 467.660, 212.920], ["M9", 467.660, 216.120], ["M9", 467.660, 219.320],
+  ["M9", 480.160, 206.520], ["M9", 480.160, 209.720], ["M9", 480.160, 212.920], ["M9", 480.160, 216.120], ["M9", 480.160, 219.320],
+  ["M9", 467.660, 306.520], ["M9", 467.660, 309.720], ["M9", 467.660, 312.920], ["M9", 467.660, 316.120], ["M9", 467.660, 319.320],
+  ["M9", 480.160, 306.520], ["M9", 480.160, 309.720], ["M9", 480.160, 312.920], ["M9", 480.160, 316.120], ["M9", 480.160, 319.320],
+  ["M9", 517.660, 56.520], ["M9", 517.660, 59.720], ["M9", 517.660, 62.920], ["M9", 517.660, 66.120], ["M9", 517.660, 69.320],
+  ["M9", 530.160, 56.520], ["M9", 530.160, 59.720], ["M9", 530.160, 62.920], ["M9", 530.160, 66.120], ["M9", 530.160, 69.320],
+  ["M9", 517.660, 156.520], ["M9", 517.660, 159.720], ["M9", 517.660, 162.920], ["M9", 517.660, 166.120], ["M9", 517.660, 169.320],
+  ["M9", 530.160, 156.520], ["M9", 530.160, 159.720], ["M9", 530.160, 162.920], ["M9", 530.160, 166.120], ["M9", 530.160, 169.320],
+  ["M9", 517.660, 256.520], ["M9", 517.660, 259.720], ["M9", 517.660, 262.920], ["M9", 517.660, 266.120], ["M9", 517.660, 269.320],
+  ["M9", 530.160, 256.520], ["M9", 530.160, 259.720], ["M9", 530.160, 262.920], ["M9", 530.160, 266.120], ["M9", 530.160, 269.320],
+  ["M9", 517.660, 356.520], ["M9", 517.660, 359.720], ["M9", 517.660, 362.920], ["M9", 517.660, 366.120], ["M9", 517.660, 369.320],
+  ["M9", 530.160, 356.520], ["M9", 530.160, 359.720], ["M9", 530.160, 362.920], ["M9", 530.160, 366.120], ["M9", 530.160, 369.320],
+  ["M9", 567.660, 6.520], ["M9", 567.660, 9.720], ["M9", 567.660, 12.920], ["M9", 567.660, 16.120], ["M9", 567.660, 19.320],
+  ["M9", 580.160, 6.520], ["M9", 580.160, 9.720], ["M9", 580.160, 12.920], ["M9", 580.160, 16.120], ["M9", 580.160, 19.320],
+  ["M9", 567.660, 106.520], ["M9", 567.660, 109.720], ["M9", 567.660, 112.920], ["M9", 567.660, 116.120], ["M9", 567.660, 119.320],
+  ["M9", 580.160, 106.520], ["M9", 580.160, 109.720], ["M9", 580.160, 112.920], ["M9", 580.160, 116.120], ["M9", 580.160, 119.320],
+  ["M9", 567.660, 206.520], ["M9", 567.660, 209.720], ["M9", 567.660, 212.920], ["M9", 567.660, 216.120], ["M9", 567.660, 219.320],
+  ["M9", 580.160, 206.520], ["M9", 580.160, 209.720], ["M9", 580.160, 212.920], ["M9", 580.160, 216.120], ["M9", 580.160, 219.320],
+  ["M9", 567.660, 306.520], ["M9", 567.660, 309.720], ["M9", 567.660, 312.920], ["M9", 567.660, 316.120], ["M9", 567.660, 319.320],
+  ["M9", 580.160, 306.520], ["M9", 580.160, 309.720], ["M9", 580.160, 312.920], ["M9", 580.160, 316.120], ["M9", 580.160, 319.320],
+  ["M9", 617.660, 56.520], ["M9", 617.660, 59.720], ["M9", 617.660, 62.920], ["M9", 617.660, 66.120], ["M9", 617.660, 69.320],
+  ["M9", 630.160, 56.520], ["M9", 630.160, 59.720], ["M9", 630.160, 62.920], ["M9", 630.160, 66.120], ["M9", 630.160, 69.320],
+  ["M9", 617.660, 156.520], ["M9", 617.660, 159.720], ["M9", 617.660, 162.920], ["M9", 617.660, 166.120], ["M9", 617.660, 169.320],
+  ["M9", 630.160, 156.520], ["M9", 630.160, 159.720], ["M9", 630.160, 162.920], ["M9", 630.160, 166.120], ["M9", 630.160, 169.320],
+  ["M9", 617.660, 256.520], ["M9", 617.660, 259.720], ["M9", 617.660, 262.920], ["M9", 617.660, 266.120], ["M9", 617.660, 269.320],
+  ["M9", 630.160, 256.520], ["M9", 630.160, 259.720], ["M9", 630.160, 262.920], ["M9", 630.160, 266.120], ["M9", 630.160, 269.320],
+  ["M9", 617.660, 356.520], ["M9", 617.660, 359.720], ["M9", 617.660, 362.920], ["M9", 617.660, 366.120], ["M9", 617.660, 369.320],
+  ["M9", 630.160, 356.520], ["M9", 630.160, 359.720], ["M9", 630.160, 362.920], ["M9", 630.160, 366.120], ["M9", 630.160, 369.320],
+  ["M9", 667.660, 6.520], ["M9", 667.660, 9.720], ["M9", 667.660, 12.920], ["M9", 667.660, 16.120], ["M9", 667.660, 19.320],
+  ["M9", 680.160, 6.520], ["M9", 680.160, 9.720], ["M9", 680.160, 12.920], ["M9", 680.160, 16.120], ["M9", 680.160, 19.320],
+  ["M9", 667.660, 106.520], ["M9", 667.660, 109.720], ["M9", 667.660, 112.920], ["M9", 667.660, 116.120], ["M9", 667.660, 119.320],
+  ["M9", 680.160, 106.520], ["M9", 680.160, 109.720], ["M9", 680.160, 112.920], ["M9", 680.160, 116.120], ["M9", 680.160, 119.320],
+  ["M9", 667.660, 206.520], ["M9", 667.660, 209.720], ["M9", 667.660, 212.920], ["M9", 667.660, 216.120], ["M9", 667.660, 219.320],
+  ["M9", 680.160, 206.520], ["M9", 680.160, 209.720], ["M9", 680.160, 212.920], ["M9", 680.160, 216.120], ["M9", 680.160, 219.320],
+  ["M9", 667.660, 306.520], ["M9", 667.660, 309.720], ["M9", 667.660, 312.920], ["M9", 667.660, 316.120], ["M9", 667.660, 319.320],
+  ["M9", 680.160, 306.520], ["M9", 680.160, 309.720], ["M9", 680.160, 312.920], ["M9", 680.160, 316.120], ["M9", 680.160, 319.320],
+  ["M9", 717.660, 56.520], ["M9", 717.660, 59.720], ["M9", 717.660, 62.920], ["M9", 717.660, 66.120], ["M9", 717.660, 69.320],
+  ["M9", 730.160, 56.520], ["M9", 730.160, 59.720], ["M9", 730.160, 62.920], ["M9", 730.160, 66.120], ["M9", 730.160, 69.320],
+  ["M9", 717.660, 156.520], ["M9", 717.660, 159.720], ["M9", 717.660, 162.920], ["M9", 717.660, 166.120], ["M9", 717.660, 169.320],
+  ["M9", 730.160, 156.520], ["M9", 730.160, 159.720], ["M9", 730.160, 162.920], ["M9", 730.160, 166.120], ["M9", 730.160, 169.320],
+  ["M9", 717.660, 256.520], ["M9", 717.660, 259.720], ["M9", 717.660, 262.920], ["M9", 717.660, 266.120], ["M9", 717.660, 269.320],
+  ["M9", 730.160, 256.520], ["M9", 730.160, 259.720], ["M9", 730.160, 262.920], ["M9", 730.160, 266.120], ["M9", 730.160, 269.320],
+  ["M9", 717.660, 356.520], ["M9", 717.660, 359.720], ["M9", 717.660, 362.920], ["M9", 717.660, 366.120], ["M9", 717.660, 369.320],
+  ["M9", 730.160, 356.520], ["M9", 730.160, 359.720], ["M9", 730.160, 362.920], ["M9", 730.160, 366.120], ["M9", 730.160, 369.320],
+  ["M9", 767.660, 6.520], ["M9", 767.660, 9.720], ["M9", 767.660, 12.920], ["M9", 767.660, 16.120], ["M9", 767.660, 19.320],
+  ["M9", 780.160, 6.520], ["M9", 780.160, 9.720], ["M9", 780.160, 12.920], ["M9", 780.160, 16.120], ["M9", 780.160, 19.320],
+  ["M9", 767.660, 106.520], ["M9", 767.660, 109.720], ["M9", 767.660, 112.920], ["M9", 767.660, 116.120], ["M9", 767.660, 119.320],
+  ["M9", 780.160, 106.520], ["M9", 780.160, 109.720], ["M9", 780.160, 112.920], ["M9", 780.160, 116.120], ["M9", 780.160, 119.320],
+  ["M9", 767.660, 206.520], ["M9", 767.660, 209.720], ["M9", 767.660, 212.920], ["M9", 767.660, 216.120], ["M9", 767.660, 219.320],
+  ["M9", 780.160, 206.520], ["M9", 780.160, 209.720], ["M9", 780.160, 212.920], ["M9", 780.160, 216.120], ["M9", 780.160, 219.320],
+  ["M9", 767.660, 306.520], ["M9", 767.660, 309.720], ["M9", 767.660, 312.920], ["M9", 767.660, 316.120], ["M9", 767.660, 319.320],
+  ["M9", 780.160, 306.520], ["M9", 780.160, 309.720], ["M9", 780.160, 312.920], ["M9", 780.160, 316.120], ["M9", 780.160, 319.320],
 ]
