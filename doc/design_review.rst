@@ -272,17 +272,31 @@ The table lists every finding in the order in which it was raised.
 2. Status of the covers
 =======================
 
-The covers have reached the state below. Bench runs were made with
-``signoff run signoff/mastic_dpr.toml --only design,bench``, and the
-placement runs are recorded in ``runs/``.
+The covers have reached the state below. Bench, coverage and mutant runs
+were made by ``signoff`` on the partition's configuration, which runs the
+top's bench with the partition where it stands, and the implementation runs
+are recorded in ``runs/``.
 
 ========================================== ===============================
 Cover                                      State
 ========================================== ===============================
-Bench runs named above (all twelve)        pass
-Coverage and mutants                       pass (27 of 30, 19 of 20)
-Placement of both levels                   made, timing not yet met
-Sign-off runs for R10 to R17, R22 and S2   not run, no routed database yet
-Scan shift, four-state and latency scripts not written yet
-Utilization script (R18)                   run on every placement
+Bench runs named above (all twelve)        pass on RTL and on the
+                                           partition's synthesized and
+                                           final netlists
+Coverage and mutants                       pass (28 of 30, 19 of 20)
+Placement of both levels                   made, setup met at SS
+Sign-off runs for R10, R12, R13, R15 to    partition run made: power,
+R17 and R22 at the partition               IR, grid, macros, sdc, clocks
+                                           and electrical pass
+Sign-off runs for R10, R11, R14 and R17    not run, no routed top
+at the top                                 database has been signed off
+Clock offset of ``clk_ctl`` (R14)          16 to 28 ps after ``clk`` at
+                                           every corner in the top's
+                                           tree runs
+Scan shift, four-state and latency scripts pass on the routed partition
+                                           netlist in the placed top
+Utilization script (R18)                   written; it needs the final
+                                           databases of both levels, so
+                                           the partition's 48.3% is the
+                                           ``signoff`` run's figure
 ========================================== ===============================

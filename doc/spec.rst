@@ -178,11 +178,17 @@ columns. All signal pins are on the north edge. Signals route on M2 to M5.
 The grid has M1 and M2 rails and M5 and M6 straps, and M6 carries the
 partition's power pins.
 
+The banks of a column stand 2.16 um (eight rows) apart, because abutted
+banks left the lowest read-data pin of the upper bank too close to the lower
+bank's obstruction on M4.
+
 The banks take 4 x 16.72 x 42.0 = 2,809 um2. At the planned 30,000 cells of
 about 0.137 um2 each after scan and repair, the cells take about 4,100 um2.
-At 53% utilization the core is (2,809 + 4,100) / 0.53, about 13,000 um2, or
-about 114 x 114 um. The outline is fixed from the measured area at RTL
-freeze.
+At 53% utilization the core would be (2,809 + 4,100) / 0.53, about
+13,000 um2. The synthesized partition has 111,257 logic cells, and the
+routed partition has 14,922 um2 of cells, so the die is now 194.40 um square
+(48.3% utilized). The core for 53% is 33,457 um2, about 183 um square, and the
+outline is fixed from that figure at RTL freeze.
 
 5.2 Top
 -------
@@ -195,8 +201,16 @@ registers above the partitions that they serve, the register block below the
 control pins in the middle of the north edge, and the egress pipeline in
 three hops of about 150 um to the output flops at the east end. The ingress
 macros stand upright with their pins on one side edge on M4. Signals route on
-M2 to M7. The row is about 4 x 114 + 3 x 5 = 471 um wide and the core about
-475 x 215 um at 54% utilization.
+M2 to M7. With the partitions at 194.40 um the row is 792.60 um wide, and
+54% with the top's placed cells sets the core at 792.936 x 371.52 um, which
+leaves a strip about 172 um tall. The stream port registers are placed in a
+column on each edge of the strip, beside their pins.
+
+Each partition's clock pin is fed from the ``clk`` port by a chain of its
+own, with delay stages beside the pin, so that the partition's registers,
+which lie its view's insertion delay below the pin, are clocked with the
+top's registers. ``clk_ctl`` has a chain of delay stages at its root that
+brings its mean register arrival within 30 ps of ``clk``'s at every corner.
 
 6. Power
 ========
