@@ -36,6 +36,8 @@ partition_route          routed, GDS    +18.1    0         -0.97  0        0    
 top_third_place          placed         +0.3     0         -5.2   --       --    53.7   44,375
 top_tree_tap_feed        tree, stopped  -192     -41.3     --     --       --    --     --
 top_tree_port_feed       tree, failed   -43.9    --        -43.9  --       --    --     --
+top_tree_setup_only      detail route,  -92.6    -5.8      -207   0        --    --     46,067
+                         stopped
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:

@@ -78,7 +78,12 @@ not a candidate for timing sign-off.
 5. Results
 ==========
 
-See ``runs/README.rst`` for the figures of the third tree and what followed.
+The third tree ended with setup at -25.4 ps and hold at -203 ps (left
+unrepaired). Global routing then used 4.1% of the M2 to M7 resources with no
+overflow, and the flow's estimate after it read -92.6 ps of setup (TNS
+-5.8 ns) and -207 ps of hold. Detailed routing was stopped in its first pass,
+with 14,862 violations after that pass, because it could not end before this
+landing. No top GDS and no top ``signoff`` run exist.
 
 6. Open
 =======
