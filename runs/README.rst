@@ -34,6 +34,7 @@ partition_tree_first     tree, stopped  -146     --        --     --       --   
 partition_route_abutted  routed, GDS    +6.7     0         +5.2   0        2     48.3   124,219
 partition_route          routed, GDS    +18.1    0         -0.97  0        0     48.3   124,028
 top_third_place          placed         +0.3     0         -5.2   --       --    53.7   44,375
+top_tree_placed_views    global route   -23.0    -0.08     +14.6  0        --    54.1   59,045
 top_tree_tap_feed        tree, stopped  -192     -41.3     --     --       --    --     --
 top_tree_port_feed       tree, failed   -43.9    --        -43.9  --       --    --     --
 top_tree_setup_only      detail route,  -92.6    -5.8      -207   0        --    --     46,067
@@ -59,6 +60,9 @@ Records:
   (hold); ``partition_route_abutted`` had its banks abutted in each column.
 - ``top_third_place.rst`` covers the top on its resized outline with the
   stream port registers at the edges.
+- ``top_clock_tree.rst`` covers the top's clock structure (trunk, taps,
+  macro pins, ``clk_ctl`` root delay) built on the placed partition's views,
+  through global routing.
 - ``top_tree_route.rst`` covers the top's clock trees on the routed
   partition views, and the setup-only run taken on to routing.
 

@@ -136,4 +136,14 @@ foreach half {0 1} {
 }
 set ::clock_taps $taps
 global_connect
+
+# The trunk nets drive two buffers each, which the tree builder would take for
+# sinks and buffer again, at about 100 ps a level.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_trunk_(feed|half)_} [$net getName]]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_cts_config -skip_nets $trunk_nets
 utl::info FLW 958 "clk trunk: $feed_count feed buffers, taps [join $taps {, }] with [join [lmap q {0 1 2 3} {llength [dict get $quarter_sinks $q]}] {, }] sinks"
