@@ -37,6 +37,8 @@ top_third_place          placed         +0.3     0         -5.2   --       --   
 top_tree_placed_views    global route   -23.0    -0.08     +14.6  0        --    54.1   59,045
 top_tree_tap_feed        tree, stopped  -192     -41.3     --     --       --    --     --
 top_tree_port_feed       tree, failed   -43.9    --        -43.9  --       --    --     --
+top_tree_balance         tree, hold     -76.1    -1.44     -245.7 --       --    --     56,759
+                         open
 top_tree_setup_only      detail route,  -92.6    -5.8      -207   0        --    --     46,067
                          stopped
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
@@ -63,6 +65,8 @@ Records:
 - ``top_clock_tree.rst`` covers the top's clock structure (trunk, taps,
   macro pins, ``clk_ctl`` root delay) built on the placed partition's views,
   through global routing.
+- ``top_tree_balance.rst`` covers the attempts to balance the top's gated
+  branches on the routed partition's views, none of which met hold.
 - ``top_tree_route.rst`` covers the top's clock trees on the routed
   partition views, and the setup-only run taken on to routing.
 
