@@ -41,6 +41,8 @@ top_tree_balance         tree, hold     -76.1    -1.44     -245.7 --       --   
                          open
 top_tree_setup_only      detail route,  -92.6    -5.8      -207   0        --    --     46,067
                          stopped
+top_trunk                global route,  -71.8    --        -27    0        --    --     --
+                         stopped
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -69,6 +71,8 @@ Records:
   branches on the routed partition's views, none of which met hold.
 - ``top_tree_route.rst`` covers the top's clock trees on the routed
   partition views, and the setup-only run taken on to routing.
+- ``top_trunk.rst`` covers the balanced partition trunk with the register
+  tree on its centre, and the port reset miss that it left.
 
 ``signoff.csv`` holds the partition's main figures as ``signoff run
 --record`` wrote them, for the sign-off command's record check.

@@ -12,10 +12,14 @@ report_clock_latency -include_internal_latency
 
 # Setup first, then hold with the slow and fast corners loaded. A run that
 # sets CTS_SETUP_ONLY leaves hold to a later stage.
+set repair_args {}
+if {[info exists ::env(CTS_REPAIR_ARGS)]} {
+  set repair_args $::env(CTS_REPAIR_ARGS)
+}
 if {[info exists ::env(CTS_SETUP_ONLY)] && $::env(CTS_SETUP_ONLY)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup {*}$repair_args
 } else {
-  repair_timing_helper
+  repair_timing_helper {*}$repair_args
 }
 
 set_placement_padding -global \

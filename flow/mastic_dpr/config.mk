@@ -97,12 +97,19 @@ export PLACE_DENSITY                = 0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The level's hooks extend the common ones: the macros' clock pins are hung
-# on the built tree at the arrival that each needs, and clk_ctl gets a root
-# delay, before the constraints are read again and timing is repaired.
+# The level's hooks extend the common ones. The builder's register tree
+# hangs on a trunk that also feeds the four partition pins, the port
+# register columns and the ingress macros' gates by balanced branches, and
+# clk_ctl gets a trunk of its own, each aligned at both corners, before the
+# constraints are read again and timing is repaired.
 export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/mastic_dpr/cts_setup.tcl
 export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/mastic_dpr/cts_repair.tcl
 export PARTITION_SLOW_LIB   = $(BLOCK_SLOW_LIBS)
+export PARTITION_FAST_LIB   = $(BLOCK_FAST_LIBS)
+
+# The scan hops and the partition inputs take several thousand hold
+# buffers, more than the stock limit of a fifth of the instances.
+export CTS_REPAIR_ARGS      = -max_buffer_percent 40
 
 # ----------------------------------------------------------------------------
 # Routing and finish

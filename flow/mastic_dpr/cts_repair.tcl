@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_repair.tcl : clock tree fix-ups, root delays and repair
+# cts_repair.tcl : clock trunk, root delays and repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -11,7 +11,7 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 set corners $::env(CORNERS)
-set slow     [lindex $corners 0]
+set slow    [lindex $corners 0]
 
 # Latest rising arrival over the loaded corners, which is the slow one's
 proc pin_arrival {name} {
@@ -42,37 +42,99 @@ proc new_buffer {block master name x y input output} {
   return $inst
 }
 
-# Delay stages from a source net to the input of an entry buffer, named
+# Rising arrival at one corner, midway between early and late
+proc corner_arrival {name corner {clock clk}} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 950 "pin $name not found"
+  }
+  # Asking for the arrival brings the search up to the pin first
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    utl::error FLW 966 "no $clock arrival at $name at the $corner corner: $times"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc corner_mean {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [corner_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay stages of one cell between a source net and a set of loads, named
 # after key, replacing the stages of an earlier trial
-proc set_entry_delay {block key entry stages x y source_net} {
-  set dbu   [$block getDbUnitsPerMicron]
-  set input [$entry findITerm A]
+proc set_delay_chain {block master key source loads stages x y} {
+  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     if {[string match "${key}_delay_*" [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
-      if {[llength [$output getITerms]] <= 1} {
-        odb::dbNet_destroy $output
-      }
+      odb::dbNet_destroy $output
     }
   }
-  $input disconnect
-
-  set net $source_net
+  set net $source
   for {set k 0} {$k < $stages} {incr k} {
-    set output [new_clock_net $block "${key}_delayed_$k"]
-    new_buffer $block BUFx8_ASAP7_75t_R "${key}_delay_$k" \
-      $x [expr {$y - int((4 + 2 * $k) * $dbu)}] $net $output
+    set output [new_clock_net $block "${key}_delay_$k"]
+    new_buffer $block $master "${key}_delay_$k" \
+      [expr {$x - int(3 * $dbu)}] [expr {$y + int((4 + 2 * $k) * $dbu)}] $net $output
     set net $output
   }
-  $input connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
   global_connect
   estimate_parasitics -placement
 }
 
-# ----------------------------------------------------------------------------
-# Tree nets of each clock port
-# ----------------------------------------------------------------------------
+# A chain of repeaters along the corner points, at most step um apart,
+# named after key; returns the last net
+proc repeater_chain {block master key points step input} {
+  set dbu [$block getDbUnitsPerMicron]
+  set net $input
+  set index 0
+  lassign [lindex $points 0] x0 y0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {max(1, int(ceil($length / double($step * $dbu))))}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set output [new_clock_net $block "${key}_$index"]
+      new_buffer $block $master "${key}_$index" \
+        [expr {$x0 + ($x1 - $x0) * $k / double($count)}] \
+        [expr {$y0 + ($y1 - $y0) * $k / double($count)}] $net $output
+      set net $output
+      incr index
+    }
+    set x0 $x1
+    set y0 $y1
+  }
+  return $net
+}
+
+# Stage count whose worst offset over the corners is least, from the offsets
+# {corner ps} with no stages and with two trial counts
+proc best_stage_count {corners offset0 count_a offset_a count_b offset_b} {
+  set best ""
+  for {set count 0} {$count <= 40} {incr count} {
+    set worst 0.0
+    foreach corner $corners {
+      set stage [expr {([dict get $offset_b $corner] - [dict get $offset_a $corner]) / double($count_b - $count_a)}]
+      set value [expr {$count == 0 ? [dict get $offset0 $corner]
+                       : [dict get $offset_a $corner] + ($count - $count_a) * $stage}]
+      set worst [expr {max($worst, abs($value))}]
+    }
+    if {$best eq "" || $worst < $best} {
+      set best  $worst
+      set found $count
+    }
+  }
+  return $found
+}
 
 # {net driver_output} for the port net and every buffer output below it,
 # down to the clock gates, whose branches stay with their own enables.
@@ -163,75 +225,6 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# ----------------------------------------------------------------------------
-# Trunk taps
-# ----------------------------------------------------------------------------
-
-# The trees under the four taps are built apart. The earlier taps get delay
-# stages at their inputs, so that each quarter's registers reach the mean of
-# the latest quarter.
-# Registers below each tap, found by walking its tree
-proc tap_registers {block tap_net} {
-  set pins {}
-  set queue [list [$block findNet $tap_net]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend pins "[$inst getName]/CLK"
-        }
-      } elseif {![$master isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-set tap_means {}
-foreach tap $::clock_taps {
-  dict set tap_pins $tap [tap_registers $block $tap]
-  dict set tap_means $tap [mean_arrival [dict get $tap_pins $tap]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
-foreach tap $::clock_taps {
-  set entry  [$block findInst $tap]
-  set source [[$entry findITerm A] getNet]
-  lassign [item_center $entry] x y
-  set offset [expr {[dict get $tap_means $tap] - $latest}]
-  set stages 0
-  if {$offset < -10.0} {
-    set trial [expr {max(1, int(round(-$offset / 30.0)))}]
-    set_entry_delay $block $tap $entry $trial $x $y $source
-    set stage_delay [expr {([mean_arrival [dict get $tap_pins $tap]] - [dict get $tap_means $tap]) / double($trial)}]
-    set stages [expr {$stage_delay > 0 ? max(0, int(round(-$offset / $stage_delay))) : $trial}]
-    set_entry_delay $block $tap $entry $stages $x $y $source
-  }
-  utl::info FLW 959 [format "%s: %d registers, %.1f ps before the latest quarter, %d delay stages, %.1f ps after" \
-    $tap [llength [dict get $tap_pins $tap]] $offset $stages [expr {[mean_arrival [dict get $tap_pins $tap]] - $latest}]]
-}
-
-# ----------------------------------------------------------------------------
-# Port register branches
-# ----------------------------------------------------------------------------
-
-# The ingress and egress registers time the port budgets and must lie near
-# the mean arrival. A column that its quarter's tree leaves more than 5% of
-# the period away gets a branch of its own: leaf buffers under a column root, fed from
-# the clock pin by repeaters about 100 um apart, with delay stages at the pin
-# that bring the column's mean arrival to that of all registers.
-source [file join [file dirname [info script]] edge_ports.tcl]
-
 # Leaf buffers left without loads, and their nets
 proc remove_unloaded {block nets} {
   foreach net $nets {
@@ -253,215 +246,6 @@ proc remove_unloaded {block nets} {
   }
 }
 
-set branch_master BUFx16f_ASAP7_75t_R
-set step          [expr {int(100 * $dbu)}]
-set clk_port_net  [[$block findBTerm clk] getNet]
-lassign [item_center [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
-
-# Column roots, each driving a spine of leaf buffers for 16 registers at a
-# time. A second clock_tree_synthesis in this session stops in its
-# characterization (CTS-0065), so the columns, one cell wide, are served by
-# this fixed structure.
-set leaf_size 16
-set branch_pins {}
-set all_pins [register_clock_pins $block]
-set all_mean [mean_arrival $all_pins]
-dict for {side registers} [edge_groups $block] {
-  set offset [expr {[mean_arrival [lmap name [dict keys $registers] {string cat $name /CLK}]] - $all_mean}]
-  if {abs($offset) <= 0.05 * 943.0} {
-    utl::info FLW 956 [format "%s port registers: %d on the tree, %.1f ps from the mean" \
-      $side [dict size $registers] $offset]
-    continue
-  }
-  set placed {}
-  set old_nets {}
-  foreach name [dict keys $registers] {
-    set inst [$block findInst $name]
-    lappend old_nets [[$inst findITerm CLK] getNet]
-    lappend placed [list $name {*}[item_center $inst]]
-  }
-  set placed [lsort -integer -index 2 $placed]
-  dict set branch_pins $side [lmap item $placed {string cat [lindex $item 0] /CLK}]
-
-  set x_sum 0
-  set y_sum 0
-  foreach item $placed {
-    incr x_sum [lindex $item 1]
-    incr y_sum [lindex $item 2]
-  }
-  set column($side) [list [expr {$x_sum / [llength $placed]}] [expr {$y_sum / [llength $placed]}]]
-
-  set column_net [new_clock_net $block "clk_port_$side"]
-  set root_net   [new_clock_net $block "clk_port_${side}_root"]
-  new_buffer $block $branch_master "clk_port_${side}_root" {*}$column($side) $root_net $column_net
-
-  for {set first 0} {$first < [llength $placed]} {incr first $leaf_size} {
-    set group [lrange $placed $first [expr {$first + $leaf_size - 1}]]
-    set x_sum 0
-    set y_sum 0
-    foreach item $group {
-      incr x_sum [lindex $item 1]
-      incr y_sum [lindex $item 2]
-    }
-    set index [expr {$first / $leaf_size}]
-    set leaf_net [new_clock_net $block "clk_port_${side}_leaf_$index"]
-    new_buffer $block BUFx8_ASAP7_75t_R "clk_port_${side}_leaf_$index" \
-      [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}] $column_net $leaf_net
-    foreach item $group {
-      [[$block findInst [lindex $item 0]] findITerm CLK] connect $leaf_net
-    }
-  }
-  remove_unloaded $block [lsort -unique $old_nets]
-}
-global_connect
-
-dict for {side pins} $branch_pins {
-  lassign $column($side) x_col y_col
-
-  # Repeaters from the clock pin, down to the column's row and along it
-  set points {}
-  set length [expr {abs($pin_y - $y_col) + abs($pin_x - $x_col)}]
-  set count  [expr {max(0, int(ceil($length / double($step))) - 1)}]
-  for {set k 1} {$k <= $count} {incr k} {
-    set travel [expr {$k * $length / double($count + 1)}]
-    if {$travel <= abs($pin_y - $y_col)} {
-      lappend points [list $pin_x [expr {$pin_y - $travel}]]
-    } else {
-      set along [expr {$travel - abs($pin_y - $y_col)}]
-      lappend points [list [expr {$pin_x + ($x_col > $pin_x ? $along : -$along)}] $y_col]
-    }
-  }
-  set net   [[[$block findInst "clk_port_${side}_root"] findITerm A] getNet]
-  set entry [$block findInst "clk_port_${side}_root"]
-  foreach point [lreverse $points] index [lsearch -all $points *] {
-    set input [new_clock_net $block "clk_port_${side}_feed_$index"]
-    set entry [new_buffer $block $branch_master "clk_port_${side}_repeater_$index" {*}$point $input $net]
-    set net $input
-  }
-  set ::branch_entry($side) $entry
-  set_entry_delay $block clk_port_$side $::branch_entry($side) 0 $pin_x $pin_y $clk_port_net
-  odb::dbNet_destroy $net
-  set repeaters($side) $count
-}
-
-# Delay stages at the pin, sized from a trial like the clk_ctl root delay
-dict for {side pins} $branch_pins {
-  set offset [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
-  set stages 0
-  if {$offset < 0} {
-    set trial [expr {max(1, int(round(-$offset / 30.0)))}]
-    set_entry_delay $block clk_port_$side $::branch_entry($side) $trial $pin_x $pin_y $clk_port_net
-    set trial_offset [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
-    set stage_delay  [expr {($trial_offset - $offset) / double($trial)}]
-    set stages [expr {$stage_delay > 0 ? max(0, int(round(-$offset / $stage_delay))) : $trial}]
-    set_entry_delay $block clk_port_$side $::branch_entry($side) $stages $pin_x $pin_y $clk_port_net
-  }
-  set after [expr {[mean_arrival $pins] - [mean_arrival $all_pins]}]
-  utl::info FLW 956 [format "%s port registers: %d on their own branch, %d repeaters, %d delay stages, %.1f ps from the mean before, %.1f ps after" \
-    $side [llength $pins] $repeaters($side) $stages $offset $after]
-}
-
-# ----------------------------------------------------------------------------
-# Clock gates of the ingress macros
-# ----------------------------------------------------------------------------
-
-# A register file samples its inputs 50 ps after its clock edge (its view's
-# hold time), behind a clock gate and a long macro clock net. Each gate is
-# hung where the macro's clock pin sees the edge that much before the
-# registers' mean, so that the write inputs need no long hold chains.
-set macro_hold 50.0
-set register_mean [mean_arrival [register_clock_pins $block]]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name port
-  set inst [$block findInst $inst_name]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set macro_pin ""
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  set chosen [attach_at_arrival $block $port [$inst findITerm $pin_name] $macro_pin \
-    [expr {$register_mean - $macro_hold}]]
-  utl::info FLW 952 [format "%s/%s on %s, %s at %.1f ps, target %.1f ps" $inst_name $pin_name \
-    [$chosen getName] $macro_pin [pin_arrival $macro_pin] [expr {$register_mean - $macro_hold}]]
-}
-
-# ----------------------------------------------------------------------------
-# Partition clock feeds
-# ----------------------------------------------------------------------------
-
-# A partition's registers sit a whole view insertion (about 390 ps at SS)
-# below its clock pin, so the pin must be reached that much before the top's
-# registers. No tree net within reach of a pin is that early, so each pin is
-# fed from the clock port by its own chain of repeaters, laid along the
-# strip and then down to the pin, and delay stages beside the pin bring it
-# to its target.
-proc feed_from_root {block port_name input timed_pin target} {
-  set dbu     [$block getDbUnitsPerMicron]
-  set db      [ord::get_db]
-  set bterm   [$block findBTerm $port_name]
-  set root    [$bterm getNet]
-  set key     "[[$input getInst] getName]_feed"
-  lassign [item_center [lindex [$bterm getBPins] 0]] x0 y0
-  lassign [item_center [$input getInst]] x1 y1
-
-  # Repeaters every 60 um, across at the port's height and then down
-  set spacing [expr {int(60 * $dbu)}]
-  set y_run   [expr {$y0 - int(8 * $dbu)}]
-  set points  {}
-  set steps   [expr {max(1, abs($x1 - $x0) / $spacing)}]
-  for {set k 1} {$k <= $steps} {incr k} {
-    lappend points [list [expr {$x0 + ($x1 - $x0) * $k / $steps}] $y_run]
-  }
-  set steps [expr {max(1, abs($y_run - $y1) / $spacing)}]
-  for {set k 1} {$k < $steps} {incr k} {
-    lappend points [list $x1 [expr {$y_run + ($y1 - $y_run) * $k / $steps}]]
-  }
-
-  set net $root
-  set index 0
-  foreach point $points {
-    lassign $point x y
-    set output [new_clock_net $block "${key}_$index"]
-    new_buffer $block BUFx12_ASAP7_75t_R "${key}_repeater_$index" $x $y $net $output
-    set net $output
-    incr index
-  }
-  $input disconnect
-  $input connect $net
-  global_connect
-  estimate_parasitics -placement
-
-  # Delay stages until the pin is within half a stage of its target
-  set stages 0
-  set arrival [pin_arrival $timed_pin]
-  while {$arrival < $target - 15.0 && $stages < 40} {
-    set output [new_clock_net $block "${key}_delayed_$stages"]
-    $input disconnect
-    new_buffer $block BUFx4_ASAP7_75t_R "${key}_delay_$stages" \
-      [expr {$x1 + int(4 * $dbu)}] [expr {$y1 + int((8 + 2 * $stages) * $dbu)}] $net $output
-    $input connect $output
-    set net $output
-    incr stages
-    estimate_parasitics -placement
-    set arrival [pin_arrival $timed_pin]
-  }
-  utl::info FLW 960 [format "%s: %d repeaters and %d delay stages from %s, pin at %.1f ps" \
-    $timed_pin $index $stages $port_name $arrival]
-  return $net
-}
-
-# ----------------------------------------------------------------------------
-# Partition clock pins
-# ----------------------------------------------------------------------------
-
-# The partition's own tree delay, as its Liberty view gives it, averaged
-# over its shortest and longest paths. A view written with an ideal clock
-# has no shortest path, and its arcs already count from the pin, so it
-# counts as zero.
 proc view_insertion_delay {lib_file pin} {
   set in [open $lib_file r]
   set text [read $in]
@@ -485,57 +269,302 @@ proc view_insertion_delay {lib_file pin} {
   return [expr {([dict get $values min_clock_tree_path] + [dict get $values max_clock_tree_path]) / 2.0}]
 }
 
-set clk_mean [mean_clock_arrival clk $slow]
-set part_lib [lindex $::env(PARTITION_SLOW_LIB) 0]
+# ----------------------------------------------------------------------------
+# Partition trunk
+# ----------------------------------------------------------------------------
 
-# Driver cells by the largest load they may take
-set driver_masters {BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set driver_limits  {184 368 1474}
+# A partition's registers sit a whole view insertion (about 390 ps at SS and
+# 224 ps at FF) below its clock pin. The four pins are reached by one
+# balanced trunk: from the clock pin down to a run just above the
+# partitions, across to the centre of the four pins, then split twice, each
+# branch as long as its twin. The register tree built from the port is moved
+# onto the trunk's centre, so the trunk down to it is common to both, and
+# delay stages on the earlier side align the two at both corners.
+set trunk_master BUFx16f_ASAP7_75t_R
+set trunk_step   70
+set delay_master BUFx8_ASAP7_75t_R
 
+set clk_bterm    [$block findBTerm clk]
+set clk_port_net [$clk_bterm getNet]
+lassign [item_center [lindex [$clk_bterm getBPins] 0]] pin_x pin_y
+set pin_y [expr {$pin_y - int(2 * $dbu)}]
+
+set register_roots {}
+foreach iterm [$clk_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+
+set partitions {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name port
   set inst [$block findInst $inst_name]
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm $pin_name] getBBox]
+    lappend partitions [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $inst_name $pin_name]
   }
-  set insertion [view_insertion_delay $part_lib $pin_name]
-  set target [expr {$clk_mean - $insertion}]
-  set pin_cap [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/$pin_name] 0] capacitance]
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 4} {
+  utl::error FLW 965 "expected four partition clock pins, found [llength $partitions]"
+}
+lassign [lmap item $partitions {lindex $item 0}] x0 x1 x2 x3
+set y_run    [expr {[lindex $partitions 0 1] + int(4 * $dbu)}]
+set x_centre [expr {($x0 + $x3) / 2}]
+set x_halves [list [expr {($x0 + $x1) / 2}] [expr {($x2 + $x3) / 2}]]
 
-  set master [lindex $driver_masters end]
-  foreach name $driver_masters limit $driver_limits {
-    if {$pin_cap <= $limit} {
-      set master $name
-      break
-    }
+set root_net [new_clock_net $block clk_trunk_root]
+new_buffer $block $trunk_master clk_trunk_root $pin_x $pin_y $clk_port_net $root_net
+set centre_net [repeater_chain $block $trunk_master clk_trunk_feed \
+  [list [list $pin_x $pin_y] [list $pin_x $y_run] [list $x_centre $y_run]] $trunk_step $root_net]
+
+set split_net [new_clock_net $block clk_trunk_split]
+set split [new_buffer $block $trunk_master clk_trunk_split $x_centre [expr {$y_run + int(2 * $dbu)}] \
+  $centre_net $split_net]
+foreach half {0 1} {
+  set x_half   [lindex $x_halves $half]
+  set half_net [repeater_chain $block $trunk_master clk_trunk_half_$half \
+    [list [list $x_centre $y_run] [list $x_half $y_run]] $trunk_step $split_net]
+  foreach side {0 1} {
+    lassign [lindex $partitions [expr {2 * $half + $side}]] x_pin y_pin inst_name pin_name
+    set leaf_net [repeater_chain $block $trunk_master clk_trunk_leaf_[expr {2 * $half + $side}] \
+      [list [list $x_half $y_run] [list $x_pin $y_run]] $trunk_step $half_net]
+    set pin_net [new_clock_net $block "clk_${inst_name}"]
+    new_buffer $block $trunk_master "clk_${inst_name}_driver" $x_pin [expr {$y_run + int(2 * $dbu)}] \
+      $leaf_net $pin_net
+    [[$block findInst $inst_name] findITerm $pin_name] connect $pin_net
   }
+}
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $centre_net
+}
+global_connect
+estimate_parasitics -placement
 
-  lassign [item_center [$inst findITerm $pin_name]] x y
-  set driver [odb::dbInst_create $block [$db findMaster $master] "clk_${inst_name}_driver"]
-  $driver setLocation $x [expr {$y + int(6 * $dbu)}]
-  $driver setPlacementStatus PLACED
-  set pin_net [new_clock_net $block "clk_${inst_name}"]
-  [$driver findITerm Y] connect $pin_net
-  [$inst findITerm $pin_name] connect $pin_net
+set insertion {}
+foreach corner $corners lib [list [lindex $::env(PARTITION_SLOW_LIB) 0] [lindex $::env(PARTITION_FAST_LIB) 0]] {
+  dict set insertion $corner [view_insertion_delay $lib clk]
+}
+set partition_pins [lmap item $partitions {string cat [lindex $item 2] / [lindex $item 3]}]
 
-  set chosen [feed_from_root $block $port [$driver findITerm A] $inst_name/$pin_name $target]
-  utl::info FLW 953 [format "%s/%s: %s from %s, view insertion %.1f ps, pin at %.1f ps, target %.1f ps" \
-    $inst_name $pin_name $master [$chosen getName] $insertion [pin_arrival $inst_name/$pin_name] $target]
+# Registers' mean less the partitions' registers, at each corner
+proc partition_offsets {corners pins insertion} {
+  set offsets {}
+  foreach corner $corners {
+    dict set offsets $corner [expr {[mean_clock_arrival clk $corner] - [corner_mean $pins $corner]
+                                    - [dict get $insertion $corner]}]
+  }
+  return $offsets
+}
+
+set offset0 [partition_offsets $corners $partition_pins $insertion]
+if {[dict get $offset0 $slow] < 0} {
+  set key   clk_registers
+  set loads $register_roots
+} else {
+  set key   clk_trunk
+  set loads [list [$split findITerm A]]
+}
+set_delay_chain $block $delay_master $key $centre_net $loads 2 $x_centre $y_run
+set offset2 [partition_offsets $corners $partition_pins $insertion]
+set_delay_chain $block $delay_master $key $centre_net $loads 6 $x_centre $y_run
+set offset6 [partition_offsets $corners $partition_pins $insertion]
+set stages [best_stage_count $corners $offset0 2 $offset2 6 $offset6]
+set_delay_chain $block $delay_master $key $centre_net $loads $stages $x_centre $y_run
+
+set offsets [partition_offsets $corners $partition_pins $insertion]
+foreach corner $corners {
+  utl::info FLW 953 [format "%s: registers' mean %.1f ps, partition pins %s ps, view insertion %.1f ps, offset %.1f ps with %d stages on %s" \
+    $corner [mean_clock_arrival clk $corner] [join [lmap pin $partition_pins {format %.1f [corner_arrival $pin $corner]}] ", "] \
+    [dict get $insertion $corner] [dict get $offsets $corner] $stages $key]
 }
 
 # ----------------------------------------------------------------------------
-# clk_ctl root delay
+# Port register columns
+# ----------------------------------------------------------------------------
+
+# The ingress and egress registers time the port budgets and must lie within
+# 5% of the period of the registers' mean at every corner. The tree's tips
+# fall short of the strip's ends, so a column with a register outside 35 ps
+# of the mean gets a branch of its own from the trunk's centre: repeaters
+# along the run and up to the column, a column root, and leaf buffers for 16
+# registers at a time. Delay stages at the centre, sized at both corners,
+# bring the column's mean to that of all registers.
+source [file join [file dirname [info script]] edge_ports.tcl]
+
+proc column_offsets {corners pins} {
+  set offsets {}
+  foreach corner $corners {
+    dict set offsets $corner [expr {[corner_mean $pins $corner] - [mean_clock_arrival clk $corner]}]
+  }
+  return $offsets
+}
+
+proc macro_gates {block} {
+  set gates {}
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name port
+    set inst [$block findInst $inst_name]
+    if {![[$inst getMaster] isBlock]} {
+      lappend gates [list $inst $pin_name]
+    }
+  }
+  return $gates
+}
+
+set leaf_size 16
+dict for {side registers} [edge_groups $block 8] {
+  set pins  [lmap name [dict keys $registers] {string cat $name /CLK}]
+  set worst 0.0
+  foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([corner_arrival $pin $corner] - $mean))}]
+    }
+  }
+  if {$worst <= 35.0} {
+    utl::info FLW 956 [format "%s port registers: %d on the tree, worst %.1f ps from the mean" \
+      $side [llength $pins] $worst]
+    continue
+  }
+
+  set placed  {}
+  set old_nets {}
+  foreach name [dict keys $registers] {
+    set inst [$block findInst $name]
+    lappend old_nets [[$inst findITerm CLK] getNet]
+    lappend placed [list $name {*}[item_center $inst]]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set x_col [expr {[tcl::mathop::+ {*}[lmap item $placed {lindex $item 1}]] / [llength $placed]}]
+  set y_col [expr {[tcl::mathop::+ {*}[lmap item $placed {lindex $item 2}]] / [llength $placed]}]
+
+  set entry_net  [new_clock_net $block "clk_port_${side}_entry"]
+  set entry      [new_buffer $block $trunk_master "clk_port_${side}_entry" $x_centre \
+                    [expr {$y_run + int(2 * $dbu)}] $centre_net $entry_net]
+  set feed_net   [repeater_chain $block $trunk_master "clk_port_${side}_repeater" \
+                    [list [list $x_centre $y_run] [list $x_col $y_run] [list $x_col $y_col]] \
+                    $trunk_step $entry_net]
+  set column_net [new_clock_net $block "clk_port_$side"]
+  new_buffer $block $trunk_master "clk_port_${side}_root" $x_col $y_col $feed_net $column_net
+
+  for {set first 0} {$first < [llength $placed]} {incr first $leaf_size} {
+    set group [lrange $placed $first [expr {$first + $leaf_size - 1}]]
+    set x_leaf [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y_leaf [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set index [expr {$first / $leaf_size}]
+    set leaf_net [new_clock_net $block "clk_port_${side}_leaf_$index"]
+    new_buffer $block BUFx8_ASAP7_75t_R "clk_port_${side}_leaf_$index" $x_leaf $y_leaf $column_net $leaf_net
+    foreach item $group {
+      set clock_pin [[$block findInst [lindex $item 0]] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+  }
+  remove_unloaded $block [lsort -unique $old_nets]
+  global_connect
+  estimate_parasitics -placement
+
+  set loads   [list [$entry findITerm A]]
+  set offset0 [column_offsets $corners $pins]
+  set_delay_chain $block $delay_master "clk_port_$side" $centre_net $loads 4 $x_centre $y_run
+  set offset4 [column_offsets $corners $pins]
+  set_delay_chain $block $delay_master "clk_port_$side" $centre_net $loads 12 $x_centre $y_run
+  set offset12 [column_offsets $corners $pins]
+  set stages [best_stage_count $corners $offset0 4 $offset4 12 $offset12]
+  set_delay_chain $block $delay_master "clk_port_$side" $centre_net $loads $stages $x_centre $y_run
+
+  set worst 0.0
+  foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([corner_arrival $pin $corner] - $mean))}]
+    }
+  }
+  utl::info FLW 956 [format "%s port registers: %d on their own branch, %d delay stages, offsets %s ps, worst %.1f ps from the mean" \
+    $side [llength $pins] $stages [join [lmap corner $corners {format "%s %.1f" $corner [dict get [column_offsets $corners $pins] $corner]}] ", "] $worst]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates of the ingress macros
+# ----------------------------------------------------------------------------
+
+# A register file samples its inputs 50 ps after its clock edge (its view's
+# hold time), so its clock pins should see the edge that much before the
+# registers' mean. The gates drive two 25 fF pins each, and an ICGx2 took
+# 195 ps at SS to do so; they are sized up to ICGx5. They hang on a branch
+# of their own from the trunk's centre, with delay stages there sized at
+# both corners.
+set macro_hold 50.0
+set gate_master [$db findMaster ICGx5_ASAP7_75t_R]
+set gates   [macro_gates $block]
+set x_sum 0
+set y_sum 0
+set macro_pins {}
+foreach gate $gates {
+  lassign $gate inst pin_name
+  $inst swapMaster $gate_master
+  lassign [item_center $inst] x y
+  incr x_sum $x
+  incr y_sum $y
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set x_gates [expr {$x_sum / [llength $gates]}]
+set y_gates [expr {$y_sum / [llength $gates]}]
+set entry_net [new_clock_net $block clk_macro_entry]
+set entry     [new_buffer $block $trunk_master clk_macro_entry $x_centre \
+                 [expr {$y_run + int(2 * $dbu)}] $centre_net $entry_net]
+set feed_net  [repeater_chain $block $trunk_master clk_macro_repeater \
+                 [list [list $x_centre $y_run] [list $x_gates $y_run] [list $x_gates $y_gates]] \
+                 $trunk_step $entry_net]
+foreach gate $gates {
+  lassign $gate inst pin_name
+  [$inst findITerm $pin_name] connect $feed_net
+}
+global_connect
+estimate_parasitics -placement
+
+proc macro_offsets {corners pins hold} {
+  set offsets {}
+  foreach corner $corners {
+    dict set offsets $corner [expr {[corner_mean $pins $corner] - [mean_clock_arrival clk $corner] + $hold}]
+  }
+  return $offsets
+}
+set loads   [list [$entry findITerm A]]
+set offset0 [macro_offsets $corners $macro_pins $macro_hold]
+set_delay_chain $block $delay_master clk_macro $centre_net $loads 4 $x_centre $y_run
+set offset4 [macro_offsets $corners $macro_pins $macro_hold]
+set_delay_chain $block $delay_master clk_macro $centre_net $loads 12 $x_centre $y_run
+set offset12 [macro_offsets $corners $macro_pins $macro_hold]
+set stages [best_stage_count $corners $offset0 4 $offset4 12 $offset12]
+set_delay_chain $block $delay_master clk_macro $centre_net $loads $stages $x_centre $y_run
+foreach corner $corners {
+  set mean [mean_clock_arrival clk $corner]
+  utl::info FLW 952 [format "%s: macro clock pins %s ps from the registers' mean, with %d delay stages" $corner \
+    [join [lmap pin $macro_pins {format %.1f [expr {[corner_arrival $pin $corner] - $mean}]}] ", "] $stages]
+}
+
+# ----------------------------------------------------------------------------
+# clk_ctl trunk and root delay
 # ----------------------------------------------------------------------------
 
 # The tree builder balances each clock on its own, and the clk_ctl tree,
-# with a twentieth of the sinks, is far shorter than the clk tree. A chain of
-# clock buffers at the clk_ctl root, of the kind that the tree is built
-# from, brings its mean arrival to clk's at every corner.
-set chain_master [$db findMaster BUFx8_ASAP7_75t_R]
-set ctl_port     [$block findBTerm clk_ctl]
-set ctl_net      [$ctl_port getNet]
-lassign [item_center [lindex [$ctl_port getBPins] 0]] ctl_x ctl_y
-set ::root_chain {}
+# with a twentieth of the sinks, is far shorter than the clk tree. Its root
+# is moved to the end of a trunk of the same cells and spacing as the clk
+# trunk, laid 6 um above it, so that the two scale alike over the corners.
+# The rest of the offset is the difference of the two trees, and delay
+# stages at the end of the trunk, sized at both corners, take it up.
+set ctl_bterm [$block findBTerm clk_ctl]
+set ctl_net   [$ctl_bterm getNet]
+lassign [item_center [lindex [$ctl_bterm getBPins] 0]] ctl_x ctl_y
+set ctl_y [expr {$ctl_y - int(2 * $dbu)}]
 
 proc clock_offsets {corners} {
   set offsets {}
@@ -545,83 +574,39 @@ proc clock_offsets {corners} {
   return $offsets
 }
 
-proc set_root_chain {block master port_net stages x y} {
-  set dbu [$block getDbUnitsPerMicron]
-  if {[llength $::root_chain]} {
-    set end_net [[[lindex $::root_chain end] findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$end_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    foreach buffer $::root_chain {
-      set output [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
-    foreach iterm $loads {
-      $iterm connect $port_net
-    }
-    set ::root_chain {}
+set ctl_roots {}
+foreach iterm [$ctl_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ctl_roots $iterm
   }
-  if {$stages == 0} {
-    return
-  }
-
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set net $port_net
-  for {set k 0} {$k < $stages} {incr k} {
-    set buffer [odb::dbInst_create $block $master "clk_ctl_delay_$k"]
-    $buffer setLocation $x [expr {$y - int((4 + 2 * $k) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [new_clock_net $block "clk_ctl_delayed_$k"]
-    [$buffer findITerm Y] connect $net
-    lappend ::root_chain $buffer
-  }
-  foreach iterm $loads {
-    $iterm connect $net
-  }
-  global_connect
-  estimate_parasitics -placement
 }
-
-# A trial chain gives each corner's delay per stage. The length is then the
-# one whose worst offset over the corners is least.
 set before [clock_offsets $corners]
-set stages 0
-if {[dict get $before $slow] > 0} {
-  set trial [expr {max(1, int(round([dict get $before $slow] / 20.0)))}]
-  set_root_chain $block $chain_master $ctl_net $trial $ctl_x $ctl_y
-  set trial_offsets [clock_offsets $corners]
 
-  set best_worst ""
-  for {set count 0} {$count <= 2 * $trial + 4} {incr count} {
-    set worst 0.0
-    foreach corner $corners {
-      set stage_delay [expr {([dict get $before $corner] - [dict get $trial_offsets $corner]) / double($trial)}]
-      set left [expr {abs([dict get $before $corner] - $count * $stage_delay)}]
-      set worst [expr {max($worst, $left)}]
-    }
-    if {$best_worst eq "" || $worst < $best_worst} {
-      set best_worst $worst
-      set stages $count
-    }
-  }
-  set_root_chain $block $chain_master $ctl_net $stages $ctl_x $ctl_y
+set ctl_y_run [expr {$y_run + int(6 * $dbu)}]
+set ctl_root_net [new_clock_net $block clk_ctl_trunk_root]
+new_buffer $block $trunk_master clk_ctl_trunk_root $ctl_x $ctl_y $ctl_net $ctl_root_net
+set ctl_end_net [repeater_chain $block $trunk_master clk_ctl_trunk_feed \
+  [list [list $ctl_x $ctl_y] [list $ctl_x $ctl_y_run] [list $x_centre $ctl_y_run]] $trunk_step $ctl_root_net]
+foreach iterm $ctl_roots {
+  $iterm disconnect
+  $iterm connect $ctl_end_net
 }
+global_connect
+estimate_parasitics -placement
+
+set offset0 [clock_offsets $corners]
+set_delay_chain $block $delay_master clk_ctl $ctl_end_net $ctl_roots 4 $x_centre $ctl_y_run
+set offset4 [clock_offsets $corners]
+set_delay_chain $block $delay_master clk_ctl $ctl_end_net $ctl_roots 12 $x_centre $ctl_y_run
+set offset12 [clock_offsets $corners]
+set stages [best_stage_count $corners $offset0 4 $offset4 12 $offset12]
+set_delay_chain $block $delay_master clk_ctl $ctl_end_net $ctl_roots $stages $x_centre $ctl_y_run
 set after [clock_offsets $corners]
 
 foreach corner $corners {
-  utl::info FLW 954 [format "%s: clk mean %.1f ps, clk_ctl mean %.1f ps, offset %.1f ps before the %d-stage root delay" \
-    $corner [mean_clock_arrival clk $corner] [mean_clock_arrival clk_ctl $corner] [dict get $before $corner] $stages]
-  utl::info FLW 955 [format "%s: offset %.1f ps after it" $corner [dict get $after $corner]]
+  utl::info FLW 954 [format "%s: clk mean %.1f ps, clk_ctl mean %.1f ps, offset %.1f ps at the port, %.1f ps with the trunk" \
+    $corner [mean_clock_arrival clk $corner] [mean_clock_arrival clk_ctl $corner] [dict get $before $corner] [dict get $offset0 $corner]]
+  utl::info FLW 955 [format "%s: offset %.1f ps with %d delay stages" $corner [dict get $after $corner] $stages]
 }
 
 # ----------------------------------------------------------------------------
