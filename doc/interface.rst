@@ -430,7 +430,10 @@ bound by the 20-cycle figure.
 output changes only on a rising edge of ``clk``. The reset takes effect at
 the second rising edge of ``clk`` at which the input is low. From that edge
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and they stay 0 until the
-reset has been released and the clear pass has ended.
+reset has been released and the clear pass has ended. Each stream port has
+a synchronizer of its own, so where ``rst_n`` changes within a clock edge's
+setup and hold window the two ports can gate one cycle apart. Both are
+gated at least one cycle before the core logic enters reset.
 
 A core reset alone has the following effects.
 

@@ -79,8 +79,12 @@ both assertion and release on a clock edge. The synchronizer flops are left
 out of the scan chains. The synchronized core reset first clears the ready
 and valid flops of every core port and then reaches the datapath through a
 short registered pipeline, so that no port accepts a transfer while the logic
-behind it is in reset. Inside, the reset is synchronous, since no ASAP7 scan
-flop has an asynchronous reset.
+behind it is in reset. The two stream ports lie 790 um apart, more than one
+register can reach within their output budgets (the top's global route in
+``runs/top_trunk.rst`` missed setup by 72 ps at ``m_axis_tlast``), so
+``rst_n`` has three synchronizers: one beside each stream port for its gate
+and one for the core pipeline. Inside, the reset is synchronous, since no
+ASAP7 scan flop has an asynchronous reset.
 
 The minimum reset lengths follow from this chain. A core reset needs 2
 synchronizer cycles, the distribution pipeline into the partitions and their

@@ -61,7 +61,9 @@ module mastic_dpr (
   // Resets
   // ==========================================================================
 
-  logic core_port_rst_n;
+  logic core_sync_rst_n;
+  logic ingress_port_rst_n;
+  logic egress_port_rst_n;
   logic core_rst_n;
   logic ctl_rst_sync_n;
   logic ctl_rst_core_n;
@@ -69,14 +71,30 @@ module mastic_dpr (
   dpr_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_n_in  (rst_n),
-    .reset_n_out (core_port_rst_n)
+    .reset_n_out (core_sync_rst_n)
+  );
+
+  // The stream ports lie 790 um apart, further than one register can gate
+  // both within their output budgets, so each port has a synchronizer of
+  // its own beside it. Where rst_n changes close to a clock edge, the two
+  // ports can gate one cycle apart, both ahead of the core reset.
+  dpr_reset_sync u_ingress_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .reset_n_out (ingress_port_rst_n)
+  );
+
+  dpr_reset_sync u_egress_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .reset_n_out (egress_port_rst_n)
   );
 
   dpr_reset_pipe #(
     .STAGES (2)
   ) u_core_reset_pipe (
     .clk         (clk),
-    .reset_n_in  (core_port_rst_n),
+    .reset_n_in  (core_sync_rst_n),
     .reset_n_out (core_rst_n)
   );
 
@@ -278,7 +296,7 @@ module mastic_dpr (
   dpr_ingress u_ingress (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .port_rst_n    (core_port_rst_n),
+    .port_rst_n    (ingress_port_rst_n),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -458,7 +476,7 @@ module mastic_dpr (
   dpr_egress u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .port_rst_n    (core_port_rst_n),
+    .port_rst_n    (egress_port_rst_n),
     .pix_valid     (pix_valid),
     .pix_data      (pix_data),
     .m_axis_tvalid (m_axis_tvalid),
