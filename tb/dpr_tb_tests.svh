@@ -918,6 +918,8 @@ task automatic test_arith();
   int          tx;
   int          ty;
   logic [31:0] word;
+  int          bound_differences [10] = '{1087, -1087, 1500, -1500, 2047, -2048, 2730, -2730, 2896, -2896};
+  real         roll_degrees [3] = '{30.0, -53.0, 141.0};
 
   // Depth 4096 and below, behind the camera, coordinates past 12 bits
   cfg     = default_config();
@@ -968,21 +970,58 @@ task automatic test_arith();
   far_translation_tile(1, 500, -32768);
   far_translation_tile(-1500, 250, random_range(-32768, -16384));
 
-  // Tile edges with a nonzero origin
-  cfg          = default_config();
-  cfg.origin_x = 12'd1;
-  cfg.origin_y = 12'd1;
-  records.delete();
-  records.push_back(make_record(0, 10, 500, 4, 1));
-  records.push_back(make_record(1, 10, 500, 4, 1));
-  records.push_back(make_record(128, 10, 500, 4, 1));
-  records.push_back(make_record(129, 10, 500, 4, 1));
-  records.push_back(make_record(10, 0, 500, 4, 1));
-  records.push_back(make_record(10, 1, 500, 4, 1));
-  records.push_back(make_record(10, 64, 500, 4, 1));
-  records.push_back(make_record(10, 65, 500, 4, 1));
-  records.push_back(make_record(4095, 4095, 500, 4, 1));
-  arith_tile(cfg, records);
+  // Tile edges with nonzero origins, each origin bit set in one of them.
+  // MIN_NEIGHBORS 0 lets every pixel that lands show at the egress.
+  for (int setting = 0; setting < 3; setting++) begin
+    int origin_x;
+    int origin_y;
+    case (setting)
+      0:       begin origin_x = 1;     origin_y = 1;     end
+      1:       begin origin_x = 'hAAA; origin_y = 'h555; end
+      default: begin origin_x = 'h555; origin_y = 'hAAA; end
+    endcase
+    cfg               = default_config();
+    cfg.origin_x      = 12'(origin_x);
+    cfg.origin_y      = 12'(origin_y);
+    cfg.min_neighbors = 4'd0;
+    records.delete();
+    records.push_back(make_record(origin_x - 1, origin_y + 9, 500, 4, 1));
+    records.push_back(make_record(origin_x, origin_y + 9, 500, 4, 1));
+    records.push_back(make_record(origin_x + 127, origin_y + 9, 500, 4, 1));
+    records.push_back(make_record(origin_x + 128, origin_y + 9, 500, 4, 1));
+    records.push_back(make_record(origin_x + 9, origin_y - 1, 500, 4, 1));
+    records.push_back(make_record(origin_x + 9, origin_y, 500, 4, 1));
+    records.push_back(make_record(origin_x + 9, origin_y + 63, 500, 4, 1));
+    records.push_back(make_record(origin_x + 9, origin_y + 64, 500, 4, 1));
+    for (int part = 0; part < 4; part++)
+      records.push_back(make_record(origin_x + PART_COLUMNS * part + 16, origin_y + 40, 600 + part, 9, 2));
+    records.push_back(make_record(4095, 4095, 500, 4, 1));
+    arith_tile(cfg, records);
+  end
+
+  // Large rolls about the optical axis through the tile centre, with
+  // in-plane rotation terms of either sign up to 0.8. The other tests use
+  // near-identity poses only.
+  foreach (roll_degrees[index]) begin
+    real angle;
+    angle             = roll_degrees[index] * 3.141592653589793 / 180.0;
+    cfg               = default_config();
+    cfg.r00           = 16'($rtoi($floor(16384.0 * $cos(angle) + 0.5)));
+    cfg.r01           = 16'($rtoi($floor(-16384.0 * $sin(angle) + 0.5)));
+    cfg.r10           = 16'($rtoi($floor(16384.0 * $sin(angle) + 0.5)));
+    cfg.r11           = cfg.r00;
+    cfg.min_neighbors = 4'd0;
+    records.delete();
+    while (records.size() < 96) begin
+      int u;
+      int v;
+      u = random_range(34, 94);
+      v = random_range(2, 62);
+      if ((u - 64) * (u - 64) + (v - 32) * (v - 32) <= 900)
+        records.push_back(make_record(u, v, 20000 + random_range(0, 400), random_range(1, 8000), random_range(1, 3)));
+    end
+    arith_tile(cfg, records);
+  end
 
   // Merge extremes on pixels with no neighbours, MIN_NEIGHBORS 0
   cfg               = default_config();
@@ -1012,6 +1051,24 @@ task automatic test_arith();
   records.push_back(make_record(110, 10, 3050, 16383, 1));
   records.push_back(make_record(120, 10, 3000, 40, 1));
   records.push_back(make_record(120, 10, 3010, 41, 1));
+
+  // Agreement bound at differences of 1024 and more, on both merge units of
+  // every partition. On row 13 d * d exceeds S << 8 by at most 256, and on
+  // row 16 the pair just agrees.
+  foreach (bound_differences[index]) begin
+    int difference;
+    int sum;
+    int column;
+    difference = bound_differences[index];
+    for (int side = 0; side < 2; side++) begin
+      sum = (difference * difference + 255) / 256 - 1 + side;
+      for (int part = 0; part < 4; part++) begin
+        column = PART_COLUMNS * part + 2 + 3 * index;
+        records.push_back(make_record(column, 13 + 3 * side, 30000, sum / 2, 1));
+        records.push_back(make_record(column, 13 + 3 * side, 30000 + difference, sum - sum / 2, 2));
+      end
+    end
+  end
   arith_tile(cfg, records);
 
   // Neighbour thresholds on one dense patch
