@@ -71,6 +71,32 @@ abstract-placed-dpr_partition: place-dpr_partition
 	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # ----------------------------------------------------------------------------
+# Partition hold ECO
+# ----------------------------------------------------------------------------
+
+# The last hold misses of the partition are mended on its routed database by
+# threshold swaps, which need no new routing. The patched 6_1_fill.odb is
+# then reported and streamed again. Swaps are tried on every path within 6 ps,
+# since the top's flat timing reads hold inside a partition a few ps worse
+# than the partition alone, and the ECO fails only where hold stays negative.
+# It follows the whole finish stage, so that the two never write the same
+# files at once under make -j.
+hold_eco_done := $(call results,dpr_partition)/6_1_hold_eco.done
+
+.PHONY: eco-dpr_partition
+eco-dpr_partition: finish-dpr_partition
+	$(MAKE) --no-print-directory $(hold_eco_done)
+
+$(hold_eco_done): $(call results,dpr_partition)/5_route.odb flow/common/hold_eco.tcl
+	$(call orfs,dpr_partition) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_hold_eco \
+	  HOLD_ECO_SDC=$(CURDIR)/constraints/dpr_partition.func.sdc HOLD_ECO_MARGIN=6
+	$(call orfs,dpr_partition) do-6_report do-gds
+	touch $@
+
+abstract-dpr_partition: eco-dpr_partition
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
