@@ -283,16 +283,21 @@ Cover                                      State
 Bench runs named above (all twelve)        pass on RTL and on the
                                            partition's synthesized and
                                            final netlists
-Coverage and mutants                       pass (28 of 30, 19 of 20)
+Coverage and mutants                       pass; the top's draw kills
+                                           29 of 30 and 19 of 20, the
+                                           rest argued equivalent
 Placement of both levels                   made, setup met at SS
-Sign-off runs for R10, R12, R13, R15 to    partition run made: power,
-R17 and R22 at the partition               IR, grid, macros, sdc, clocks
-                                           and electrical pass
-Sign-off runs for R10, R11, R14 and R17    not run, no routed top
-at the top                                 database has been signed off
-Clock offset of ``clk_ctl`` (R14)          16 to 28 ps after ``clk`` at
-                                           every corner in the top's
-                                           tree runs
+Sign-off runs for R10, R12, R13, R15 to    partition run made on the
+R17 and R22 at the partition               rebuilt database after the
+                                           hold ECO: power, IR, grid,
+                                           macros, sdc, clocks, slack and
+                                           electrical pass
+Sign-off runs for R10, R11, R14 and R17    not run; the top has reached
+at the top                                 global routing only
+Clock offset of ``clk_ctl`` (R14)          -17.3 ps at SS and +6.4 ps at
+                                           FF against ``clk`` in the
+                                           flow's tree figures of
+                                           ``runs/top_rebuild.rst``
 Scan shift, four-state and latency scripts pass on the routed partition
                                            netlist in the placed top
 Utilization script (R18)                   written; it needs the final

@@ -43,6 +43,9 @@ top_tree_setup_only      detail route,  -92.6    -5.8      -207   0        --   
                          stopped
 top_trunk                global route,  -71.8    --        -27    0        --    --     --
                          stopped
+partition_rebuild        routed, GDS,   +18.1    0         +2.56  0        0     48.3   127,797
+                         hold ECO
+top_rebuild              global route   -9.57    -0.01     +15.0  0        --    54.2   61,841
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -73,6 +76,10 @@ Records:
   partition views, and the setup-only run taken on to routing.
 - ``top_trunk.rst`` covers the balanced partition trunk with the register
   tree on its centre, and the port reset miss that it left.
+- ``partition_rebuild.rst`` covers the partition built again from the
+  repository on a new machine, and its hold ECO by threshold swaps.
+- ``top_rebuild.rst`` covers the top with a reset synchronizer at each
+  stream port, through global routing on the routed partition views.
 
 ``signoff.csv`` holds the partition's main figures as ``signoff run
 --record`` wrote them, for the sign-off command's record check.

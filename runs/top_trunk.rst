@@ -49,18 +49,18 @@ that round:
 
 Arrivals are the flow's, after the tree, with placement parasitics.
 
-============================================ ============ ============
-Figure                                        SS           FF
-============================================ ============ ============
-Register mean arrival                         971.6 ps     579.9 ps
-Partition pins against the mean             -8.5 ps      +0.1 ps
-Partition pins spread                         under 3 ps   under 3 ps
-Partition view insertion                      390.8 ps     224.0 ps
-West column, 259 registers, worst offset      21.4 ps      --
-East column, 130 registers, worst offset      20.2 ps      --
-Ingress macro pins against the mean          -24 to -57   -0.5 to -41
-``clk`` minus ``clk_ctl``                    -8.0 ps      -1.7 ps
-============================================ ============ ============
+============================================ ============= =============
+Figure                                       SS            FF
+============================================ ============= =============
+Register mean arrival                        971.6 ps      579.9 ps
+Partition pins against the mean              -8.5 ps       +0.1 ps
+Partition pins spread                        under 3 ps    under 3 ps
+Partition view insertion                     390.8 ps      224.0 ps
+West column, 259 registers, worst offset     21.4 ps       --
+East column, 130 registers, worst offset     20.2 ps       --
+Ingress macro pins against the mean (ps)     -24 to -57    -0.5 to -41
+``clk`` minus ``clk_ctl``                    -8.0 ps       -1.7 ps
+============================================ ============= =============
 
 ``clk_ctl`` took 13 delay stages and lies within the 30 ps of the
 specification at both corners.
