@@ -78,7 +78,9 @@ Setup, shift    +4,702 ps at SS
 Hold, shift     +2.56 ps at FF
 =============== =========================================================
 
-``slack`` failed in that run only because ``signoff/pending`` still held
-the hold row, which nothing failed under any more. The row was removed.
-The checks that passed and the ones that stayed open are listed in the
-README's table.
+The run ended SIGNOFF FAIL with 24 checks passed, ``size`` and ``rtl``
+open, and ``slack`` failed only because ``signoff/pending`` still held the
+hold row, which nothing failed under any more. The row was removed, and
+``signoff run --only slack`` then passed 36 of 36 items. DRC passed (80 of
+400 windows drawn), IR drop was 0.54%, power 47.0 mW, utilization 48.3%.
+Mutants passed, with survivor 97 argued equivalent in commit c264d42.

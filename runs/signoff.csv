@@ -8,7 +8,7 @@ dpr_partition,core_area_um2,36956.2
 dpr_partition,die_area_um2,37791.4
 dpr_partition,excepted_endpoints,8
 dpr_partition,exceptions,4
-dpr_partition,hold_slack_ns,-0.000965
+dpr_partition,hold_slack_ns,0.002563
 dpr_partition,period_ns,0.943
 dpr_partition,power_mw,47.0247
 dpr_partition,setup_slack_ns,0.018128
