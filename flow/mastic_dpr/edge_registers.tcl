@@ -154,3 +154,36 @@ dict for {side registers} $groups {
   }
   utl::info FLW 942 "$side edge: [expr {[llength $data] + [llength $control]}] port registers placed"
 }
+
+# ----------------------------------------------------------------------------
+# Port reset synchronizers
+# ----------------------------------------------------------------------------
+
+# The second stage of a stream port's reset synchronizer gates the port's
+# handshakes and is placed in the port column above. Its first stage is put on
+# the next free site beside it, so that the wire between the two stages, which
+# the second stage's resolution time pays for, stays a few microns long. The
+# first stage's input is the asynchronous reset port, whose wire length does
+# not matter.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set paired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*_reset_sync)\.u_stage2$} $name -> prefix]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set first [$block findInst $prefix.u_stage1]
+  if {$first eq "NULL"} {
+    utl::error FLW 945 "no first stage $prefix.u_stage1 beside $name"
+  }
+  lassign [$inst getLocation] x y
+  set step [expr {$x < $center_x ? 54 : -54}]
+  if {![place_on_row $first $y $x $step]} {
+    utl::error FLW 943 "no free site beside $name for its first stage"
+  }
+  incr paired
+}
+utl::info FLW 946 "$paired port reset synchronizer first stages placed beside their second stages"
