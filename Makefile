@@ -97,6 +97,29 @@ $(hold_eco_done): $(call results,dpr_partition)/5_route.odb flow/common/hold_eco
 abstract-dpr_partition: eco-dpr_partition
 
 # ----------------------------------------------------------------------------
+# Top timing ECO
+# ----------------------------------------------------------------------------
+
+# The top's last setup misses after routing, and any hold miss, are mended by
+# threshold swaps on its routed database (flow/common/timing_eco.tcl), which
+# need no new routing. The patched 6_1_fill.odb is reported and streamed
+# again. A miss that the swaps leave is printed and judged by signoff.
+timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
+
+.PHONY: eco-mastic_dpr
+eco-mastic_dpr: finish-mastic_dpr
+	$(MAKE) --no-print-directory $(timing_eco_done)
+
+$(timing_eco_done): $(call results,mastic_dpr)/5_route.odb flow/common/timing_eco.tcl
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.func.sdc TIMING_ECO_HOLD_MARGIN=0
+	$(call orfs,mastic_dpr) do-6_report do-gds
+	touch $@
+
+abstract-mastic_dpr: eco-mastic_dpr
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
