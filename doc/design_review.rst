@@ -293,11 +293,11 @@ R17 and R22 at the partition               rebuilt database after the
                                            macros, sdc, clocks, slack and
                                            electrical pass
 Sign-off runs for R10, R11, R14 and R17    not run; the top has reached
-at the top                                 global routing only
-Clock offset of ``clk_ctl`` (R14)          -17.3 ps at SS and +6.4 ps at
+at the top                                 detailed routing only
+Clock offset of ``clk_ctl`` (R14)          -17.7 ps at SS and +5.1 ps at
                                            FF against ``clk`` in the
                                            flow's tree figures of
-                                           ``runs/top_rebuild.rst``
+                                           ``runs/top_route.rst``
 Scan shift, four-state and latency scripts pass on the routed partition
                                            netlist in the placed top
 Utilization script (R18)                   written; it needs the final
