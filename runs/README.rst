@@ -46,8 +46,8 @@ top_trunk                global route,  -71.8    --        -27    0        --   
 partition_rebuild        routed, GDS,   +18.1    0         +2.56  0        0     48.3   127,797
                          hold ECO
 top_rebuild              global route   -9.57    -0.01     +15.0  0        --    54.2   61,841
-top_route                detail route,  -38.6    --        +15.0  0        --    54     54,013
-                         running
+top_route                detail route,  -38.6    --        +15.0  0        23     54     54,013
+                         stopped                                          (DRT)
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -90,5 +90,5 @@ Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition.
 - ``top_route.rst`` covers the partition built once more, the port reset
   synchronizers' first stages placed beside their second stages, and the
-  top's clock tree and global route on the routed partition's views, with
-  detailed routing running at the time of writing.
+  top's clock tree and global route on the routed partition's views, and
+  its detailed routing, stopped at 23 violations.

@@ -70,3 +70,42 @@ Global routing had no overflow (4.30% of the resources used). Its repair
 took setup from -228.9 ps to -38.59 ps, with one endpoint left
 (``u_part3/bist_req``), and met hold (+15.0 ps) with 5,150 more buffers,
 most of them at the ingress macros' inputs.
+
+4. Detailed routing
+===================
+
+Detailed routing started from the global route at 20:53 of the run's clock
+with 16,255 violations after the first pass and had come down to 23 after
+the eighth, where the stubborn-tile passes stopped gaining. The first two
+passes took 28 and 40 minutes, at a peak of 25 GB.
+
+=========== ========== =========
+Pass        Violations Minutes
+=========== ========== =========
+0           16,255     28
+1           2,509      40
+2           1,621      22
+3           200        15
+4           64         8
+5 to 7      31, 23, 23 1 each
+8           23         over 12
+=========== ========== =========
+
+The report written after the fifth pass holds 23 metal spacing faults, all
+but two on M3, with three end-of-line keep-out faults and one short. They
+lie in two places: the west port register column (x = 6.0 to 6.4 um,
+y = 220 to 321 um), where the ingress registers and their hold buffers crowd
+the pins at the edge, and just north of the partitions' top edge
+(y = 201 to 230 um, x = 297 to 525 um). The 20,106 hold buffers, most of
+them on those inputs, are the first suspect.
+
+5. Not done
+===========
+
+The run was stopped in its eighth pass, about 25 minutes after its last
+gain, since it was not converging and the landing was due. The top has no
+routed database, no GDS and no ``signoff`` run on a layout. The timing ECO of ``flow/common/timing_eco.tcl``
+was tried on the partition only, as a dry run. The next build should trace
+the hold buffer count at the tree before routing again, and bound detailed
+routing (``DETAILED_ROUTE_END_ITERATION``) so that a run that stalls still
+reaches a GDS for sign-off to judge.
