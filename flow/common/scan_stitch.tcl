@@ -146,6 +146,28 @@ foreach port [lsort [dict keys $flops_by_clock]] {
 # Segments by location
 # ----------------------------------------------------------------------------
 
+# With SCAN_GROUP_BY_CLOCK_NET = 1, the flops of a stripe that share a clock
+# net (those behind one clock gate, or the free ones on the port's net) are
+# kept together: each group takes the place of its first member in the
+# walk, and its members follow one another in the walk's order. A shift hop
+# then lies under one gate's subtree, whose skew is small, and only the hops
+# between groups cross from one branch of the tree to another.
+set group_by_clock_net [expr {[info exists ::env(SCAN_GROUP_BY_CLOCK_NET)]
+                              && $::env(SCAN_GROUP_BY_CLOCK_NET)}]
+
+proc scan_group_by_clock_net {order} {
+  set groups [dict create]
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] $inst
+  }
+  set grouped {}
+  foreach key [dict keys $groups] {
+    lappend grouped {*}[dict get $groups $key]
+  }
+  return $grouped
+}
+
 set segments [dict create]
 foreach port $clock_order {
   if {![dict exists $flops_by_clock $port]} {
@@ -167,6 +189,9 @@ foreach port $clock_order {
     set order  {}
     foreach item [concat $down $up] {
       lappend order [lindex $item 0]
+    }
+    if {$group_by_clock_net} {
+      set order [scan_group_by_clock_net $order]
     }
     dict set segments $port $k $order
   }

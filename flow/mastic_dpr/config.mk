@@ -83,6 +83,12 @@ export MACRO_ROWS_HALO_Y   = 1.0
 # lockup latch, and end in the partitions.
 export SCAN_CLOCKS      = clk_ctl clk
 export SCAN_THROUGH     = u_part0 u_part1 u_part2 u_part3
+# The update queues' entries each sit behind a clock gate, and the tree
+# builder left up to 100 ps between the gates' subtrees. Stitched by
+# location alone, about 3,800 shift hops crossed from one subtree to
+# another and took most of the 20,000 hold buffers
+# (runs/top_signoff.rst). The flops behind one gate are kept together.
+export SCAN_GROUP_BY_CLOCK_NET = 1
 
 # ----------------------------------------------------------------------------
 # Pins and placement
@@ -117,5 +123,12 @@ export CTS_REPAIR_ARGS      = -max_buffer_percent 40
 
 # M8 and M9 carry the power grid only.
 export MAX_ROUTING_LAYER    = M7
+
+# An earlier top run came down to 23 spacing faults after the fifth pass of
+# detailed routing and gained nothing in the next three, the last of which
+# ran over 12 minutes (runs/top_route.rst). The router stops after eight
+# passes, so that a run that stalls still writes a database and a GDS for
+# sign-off to judge; what it leaves is reported as DRC.
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mastic_dpr/final_report.tcl
 export ADDITIONAL_GDS       = $(PARTITION_RESULTS)/6_final.gds

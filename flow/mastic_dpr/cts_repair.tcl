@@ -347,6 +347,18 @@ set insertion {}
 foreach corner $corners lib [list [lindex $::env(PARTITION_SLOW_LIB) 0] [lindex $::env(PARTITION_FAST_LIB) 0]] {
   dict set insertion $corner [view_insertion_delay $lib clk]
 }
+# A run on views of the partition's clock-tree stage, whose insertion reads
+# higher than the routed partition's, may name the routed insertion of an
+# earlier build of the same partition ("slow PS fast PS"). The views'
+# own figures are printed beside it, and the routed views, read again at
+# global route, show the resulting offsets.
+if {[info exists ::env(PARTITION_INSERTION)] && $::env(PARTITION_INSERTION) ne ""} {
+  foreach corner $corners {
+    utl::info FLW 967 [format "%s: partition insertion %.1f ps named, %.1f ps in the view" \
+      $corner [dict get $::env(PARTITION_INSERTION) $corner] [dict get $insertion $corner]]
+  }
+  set insertion $::env(PARTITION_INSERTION)
+}
 set partition_pins [lmap item $partitions {string cat [lindex $item 2] / [lindex $item 3]}]
 
 # Registers' mean less the partitions' registers, at each corner
