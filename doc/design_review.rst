@@ -292,12 +292,13 @@ R17 and R22 at the partition               rebuilt database after the
                                            hold ECO: power, IR, grid,
                                            macros, sdc, clocks, slack and
                                            electrical pass
-Sign-off runs for R10, R11, R14 and R17    not run; the top has reached
-at the top                                 detailed routing only
-Clock offset of ``clk_ctl`` (R14)          -17.7 ps at SS and +5.1 ps at
+Sign-off runs for R10, R11, R14 and R17    not run; the latest top run
+at the top                                 reached global routing
+                                           (``runs/top_scan_groups.rst``)
+Clock offset of ``clk_ctl`` (R14)          +4.0 ps at SS and +0.9 ps at
                                            FF against ``clk`` in the
                                            flow's tree figures of
-                                           ``runs/top_route.rst``
+                                           ``runs/top_scan_groups.rst``
 Scan shift, four-state and latency scripts pass on the routed partition
                                            netlist in the placed top
 Utilization script (R18)                   written; it needs the final

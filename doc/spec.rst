@@ -242,8 +242,11 @@ pins.
 
 Full scan covers every flop but the reset synchronizers. The flow swaps
 flops for ``SDFH`` scan flops after the floorplan and stitches eight chains
-per level by location after global placement. At the top each chain runs
-through the top's own segment and then through ``u_part0`` to ``u_part3``.
+per level by location after global placement. At the top the flops that
+share a clock net, those behind one clock gate, follow one another in a
+chain, so that few shift hops cross between the gates' subtrees. Each top
+chain runs through the top's own segment and then through ``u_part0`` to
+``u_part3``.
 Every bank, ingress macro and warp lane has its own clock gate behind
 ``dpr_clock_gate``, with its test enable on ``scan_en`` and an enable that
 also takes the reset, the clear pass and BIST. In the partition the reset

@@ -48,6 +48,9 @@ partition_rebuild        routed, GDS,   +18.1    0         +2.56  0        0    
 top_rebuild              global route   -9.57    -0.01     +15.0  0        --    54.2   61,841
 top_route                detail route,  -38.6    --        +15.0  0        23     54     54,013
                          stopped                                          (DRT)
+partition_rebuild_2      routed, GDS,   +18.3    0         +2.75  0        0      48.3   127,797
+                         hold ECO
+top_scan_groups          global route   -35.2    --        -80.9  0        --     54     39,940
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -92,3 +95,7 @@ Pictures of placed levels are kept beside the records as PNG files, with
   synchronizers' first stages placed beside their second stages, and the
   top's clock tree and global route on the routed partition's views, and
   its detailed routing, stopped at 23 violations.
+- ``top_scan_groups.rst`` covers the partition built once more
+  (``partition_rebuild_2``), the trace of the top's hold buffers to shift
+  hops between clock-gated queue entries, chains grouped by clock gate, and
+  the top's tree and global route on partition views of the tree stage.

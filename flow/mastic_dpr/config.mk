@@ -87,7 +87,7 @@ export SCAN_THROUGH     = u_part0 u_part1 u_part2 u_part3
 # builder left up to 100 ps between the gates' subtrees. Stitched by
 # location alone, about 3,800 shift hops crossed from one subtree to
 # another and took most of the 20,000 hold buffers
-# (runs/top_signoff.rst). The flops behind one gate are kept together.
+# (runs/top_scan_groups.rst). The flops behind one gate are kept together.
 export SCAN_GROUP_BY_CLOCK_NET = 1
 
 # ----------------------------------------------------------------------------
