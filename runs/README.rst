@@ -46,11 +46,12 @@ top_trunk                global route,  -71.8    --        -27    0        --   
 partition_rebuild        routed, GDS,   +18.1    0         +2.56  0        0     48.3   127,797
                          hold ECO
 top_rebuild              global route   -9.57    -0.01     +15.0  0        --    54.2   61,841
-top_route                detail route,  -38.6    --        +15.0  0        23     54     54,013
-                         stopped                                          (DRT)
-partition_rebuild_2      routed, GDS,   +18.3    0         +2.75  0        0      48.3   127,797
-                         hold ECO
-top_scan_groups          global route   -35.2    --        -80.9  0        --     54     39,940
+top_route                detail route,  -38.6    --        +15.0  0        23    54     54,013
+                         stopped                                           (DRT)
+partition_rebuild_2      routed, GDS,   +18.3    0         +2.75  0        0     48.3   127,797
+                         ECO (flow's
+                         figures)
+top_scan_groups          global route   -35.2    --        -80.9  0        --    54     39,940
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -85,12 +86,6 @@ Records:
   repository on a new machine, and its hold ECO by threshold swaps.
 - ``top_rebuild.rst`` covers the top with a reset synchronizer at each
   stream port, through global routing on the routed partition views.
-
-``signoff.csv`` holds the partition's main figures as ``signoff run
---record`` wrote them, for the sign-off command's record check.
-
-Pictures of placed levels are kept beside the records as PNG files, with
-``dpr_partition_route.png`` from the routed partition.
 - ``top_route.rst`` covers the partition built once more, the port reset
   synchronizers' first stages placed beside their second stages, and the
   top's clock tree and global route on the routed partition's views, and
@@ -99,3 +94,9 @@ Pictures of placed levels are kept beside the records as PNG files, with
   (``partition_rebuild_2``), the trace of the top's hold buffers to shift
   hops between clock-gated queue entries, chains grouped by clock gate, and
   the top's tree and global route on partition views of the tree stage.
+
+``signoff.csv`` holds the partition's main figures as ``signoff run
+--record`` wrote them, for the sign-off command's record check.
+
+Pictures of placed levels are kept beside the records as PNG files, with
+``dpr_partition_route.png`` from the routed partition.

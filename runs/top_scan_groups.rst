@@ -163,6 +163,18 @@ registers reached up to 1,080 ps at SS against the registers' mean of
 969 ps. The register tree's far leaves are the next thing to mend, in the
 tree rather than by hold buffers.
 
+The survey script was run once more on the global-routed database, with
+the routed partition's views (written at the end of this build) and
+placement parasitics, against no margin. It found 2 hold misses at SS
+(worst -15.3 ps) and 262 at FF (worst -68.7 ps). Of the 60 largest groups
+that it prints, 56 are single ingress data ports into the west column
+(-11 to -13.5 ps), and the others are 29 egress shift hops
+(``m_axis_tdata`` to ``hop2_data``, worst -36.2 ps), two shift hops into
+and out of ``u_distribution/rec_data`` (-68.7 and -68.4 ps), the second
+stage of the ingress reset synchronizer into ``u_ingress/tready_seen_q``
+(-40.1 ps) and one lockup latch into a queue entry (-16.8 ps). No
+partition input appears among them.
+
 .. image:: mastic_dpr_scan_groups.png
    :width: 600
    :alt: top after global route: the four partitions in a row along the south edge, the top's logic above the middle two, the ingress macros and port column at the west edge
@@ -170,3 +182,31 @@ tree rather than by hold buffers.
 The picture (``flow/common/layout_image.py`` on ``5_1_grt.odb``) shows the
 top's logic gathered above the middle of the partition row, and the
 ingress macros and the west port column at the west edge.
+
+5. Detailed routing and sign-off runs
+=====================================
+
+Detailed routing of the top started from the global route at ten threads
+on the tree-stage partition views. Its first pass took 44 minutes and left
+14,464 violations (16,255 after the first pass in ``top_route.rst``), at a
+peak of 18 GB; the second pass was at 10% when the session landed and the
+run was stopped. The top has no routed database, GDS or ``signoff`` run.
+
+A whole ``signoff`` run of the partition on this build
+(``signoff run signoff/dpr_partition.toml -j 4``) had not ended at the
+landing either. The checks that had ended passed, but for ``size``, which
+is open as before: lock, design, placement, structure, grid, equiv, lvs,
+crossings, macros, electrical, parasitics, slack, corners, coverage and
+bench (rebuilt, frozen and antenna N/A). Its other checks, the ``rtl``
+check and the record check among them, did not report, so the partition
+figures in the README remain those of the earlier run of the same build
+(``runs/signoff.csv``).
+
+6. Not done
+===========
+
+- The register tree's far leaves (the ingress buffer's registers) and the
+  ingress port budget's hold under the derates, which the next tree must
+  address.
+- Detailed routing, GDS, the timing ECO and ``signoff`` of the top, and the
+  own checks on both levels' final databases.
