@@ -103,7 +103,12 @@ abstract-dpr_partition: eco-dpr_partition
 # The top's last setup misses after routing, and any hold miss, are mended by
 # threshold swaps on its routed database (flow/common/timing_eco.tcl), which
 # need no new routing. The patched 6_1_fill.odb is reported and streamed
-# again. A miss that the swaps leave is printed and judged by signoff.
+# again. A miss that the swaps leave is printed and judged by signoff. The
+# session reads the flow SDC: the func mode's constraints with scan_en left
+# free, so that the shift mode's scan hops are timed for hold in the same
+# session (a hold check compares the same clock edge, so the shift mode's
+# longer period does not change it). The scan hops' hold buffers take several
+# swaps each, so the hold swaps run for up to 24 rounds.
 timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 
 .PHONY: eco-mastic_dpr
@@ -113,7 +118,8 @@ eco-mastic_dpr: finish-mastic_dpr
 $(timing_eco_done): $(call results,mastic_dpr)/5_route.odb flow/common/timing_eco.tcl
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_timing_eco \
-	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.func.sdc TIMING_ECO_HOLD_MARGIN=0
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24
 	$(call orfs,mastic_dpr) do-6_report do-gds
 	touch $@
 

@@ -292,9 +292,12 @@ R17 and R22 at the partition               rebuilt database after the
                                            hold ECO: power, IR, grid,
                                            macros, sdc, clocks, slack and
                                            electrical pass
-Sign-off runs for R10, R11, R14 and R17    not run; the latest top run
-at the top                                 reached global routing
-                                           (``runs/top_scan_groups.rst``)
+Sign-off runs for R10, R11, R14 and R17    run on the routed top (SIGNOFF
+at the top                                 FAIL); power
+                                           and ir could not read the
+                                           final netlist, and the ingress
+                                           macros' supply is cut off
+                                           (``runs/first_pass.rst``)
 Clock offset of ``clk_ctl`` (R14)          +4.0 ps at SS and +0.9 ps at
                                            FF against ``clk`` in the
                                            flow's tree figures of

@@ -52,6 +52,8 @@ partition_rebuild_2      routed, GDS,   +18.3    0         +2.75  0        0    
                          ECO (flow's
                          figures)
 top_scan_groups          global route   -35.2    --        -80.9  0        --    54     39,940
+top_first_pass           routed, GDS,   met      0         -79.4  0        4     53.9   39,940
+                         signoff                                           (M3)
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -94,6 +96,10 @@ Records:
   (``partition_rebuild_2``), the trace of the top's hold buffers to shift
   hops between clock-gated queue entries, chains grouped by clock gate, and
   the top's tree and global route on partition views of the tree stage.
+
+- ``first_pass.rst`` covers the partition's whole ``signoff`` run, the
+  top's detailed routing, finish, timing ECO and ``signoff`` run,
+  and the own checks on both levels' final databases.
 
 ``signoff.csv`` holds the partition's main figures as ``signoff run
 --record`` wrote them, for the sign-off command's record check.

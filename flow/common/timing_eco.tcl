@@ -11,10 +11,13 @@
 # threshold, each kept only if setup does not get worse where it is missed.
 #
 # Environment:
-#   TIMING_ECO_SDC          the functional mode's SDC, read on the built tree
+#   TIMING_ECO_SDC          the SDC read on the built tree: a mode's SDC, or the
+#                           flow SDC, which times the func and shift paths together
 #   TIMING_ECO_HOLD_MARGIN  hold paths within this many ps are swapped (ps)
 #   TIMING_ECO_SETUP_TARGET setup paths below this slack are swapped (ps),
 #                           0 unless set
+#   TIMING_ECO_HOLD_ROUNDS  rounds of hold swaps, 8 unless set; each round
+#                           swaps at most one cell of a path
 #   TIMING_ECO_DRY_RUN      1: report the swaps and write nothing
 #
 # Where setup or hold is still negative at the end, the database is written
@@ -172,7 +175,11 @@ for {set round 1} {$round <= 12} {incr round} {
 
 # Each round swaps at most one cell on every path inside the margin, nearest
 # the endpoint first, and keeps a swap only if setup stays met or no worse.
-for {set round 1} {$round <= 8} {incr round} {
+set hold_rounds 8
+if {[info exists ::env(TIMING_ECO_HOLD_ROUNDS)]} {
+  set hold_rounds $::env(TIMING_ECO_HOLD_ROUNDS)
+}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   set path_ends [round_paths -path_delay min -slack_max $hold_margin]
   if {[llength $path_ends] == 0} {
     break

@@ -27,8 +27,12 @@ proc item_center {item} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The net takes the name of the buffer that drives it with _net added: a
+# Verilog netlist cannot give a wire and a cell one name, and the final
+# netlist of the first routed top (runs/first_pass.rst) could not be read by
+# Yosys, Icarus or Verilator for that reason.
 proc new_clock_net {block name} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   return $net
 }

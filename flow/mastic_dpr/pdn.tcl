@@ -47,9 +47,15 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 
 # Their supply rails are horizontal M4 across the macro, so M5 straps cross
-# them 2 um clear of the pin edge.
+# them 2 um clear of the pin edge. M5 and M7 both run north-south and never
+# cross, so horizontal M6 straps, as in the partition's grid, join the M5
+# straps to the core's M7. Without them the macros' supply pins are left
+# unconnected; the flow's final power-grid check stopped on that
+# (runs/first_pass.rst).
 define_pdn_grid -name ingress -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid ingress -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid ingress -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid ingress -layers {M4 M5}
-add_pdn_connect -grid ingress -layers {M5 M7}
+add_pdn_connect -grid ingress -layers {M5 M6}
+add_pdn_connect -grid ingress -layers {M6 M7}
