@@ -102,11 +102,16 @@ abstract-dpr_partition: eco-dpr_partition
 # Top timing ECO
 # ----------------------------------------------------------------------------
 
-# The top's routed database is mended by two scripted ECO stages.
-# flow/mastic_dpr/route_eco.tcl renames nets that bear an instance's name,
-# lays the grid again from pdn.tcl, mends slew and hold misses with new
-# cells, and routes the touched nets again (incremental global and detailed
-# routing); it extracts the result to 6_1_eco.spef. Then the threshold swaps
+# The top's routed database is mended by scripted ECO stages.
+# flow/mastic_dpr/route_eco.tcl runs twice. Its swap mode renames nets that
+# bear an instance's name, mends the V6 arrays, balances the port register
+# branches by threshold swaps and extracts the wiring to 6_1_eco.spef; it
+# writes no database, since extraction drops the router's patches, and
+# eco_apply.tcl replays its edits on the routed database. Its route mode
+# then reads that database with 6_1_eco.spef, lays the grid again from
+# pdn.tcl, mends slew, setup and hold misses with new cells, routes the
+# touched nets again (incremental global and detailed routing), writes the
+# database and extracts it to 6_1_eco_routed.spef. Then the threshold swaps
 # of flow/common/timing_eco.tcl, which need no new routing, mend the last
 # setup misses and any hold miss left. Both read the flow SDC: the func
 # mode's constraints with scan_en left free, so that the shift mode's scan
@@ -138,13 +143,18 @@ $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_
 	  ROUTE_ECO_DRT_ITERS=12
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_apply
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_r NUM_CORES=$(ROUTE_ECO_CORES) ROUTE_ECO_MODE=route \
+	  ROUTE_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco.spef \
+	  ROUTE_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc ROUTE_ECO_HOLD_MARGIN=10 \
+	  ROUTE_ECO_DRT_ITERS=12
 	touch $@
 
 $(timing_eco_done): $(route_eco_done) flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_timing_eco \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
-	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco.spef
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco_routed.spef
 	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
 	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
 	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds

@@ -15,8 +15,8 @@
 #      pdn_vias.tcl. On a fresh build this lays the same grid again.
 #      Signal wires that the new grid shapes cut are destroyed and routed
 #      again below.
-#   3. Timing. The layout is extracted here (OpenRCX, the flow's rules), each
-#      corner reads the result, and the flow SDC is read on the built tree.
+#   3. Timing. The layout is extracted here (OpenRCX, the flow's rules; the
+#      route mode reads ROUTE_ECO_SPEF instead), each corner reads the result, and the flow SDC is read on the built tree.
 #      repair_design mends slew and capacitance misses, then repair_timing
 #      -setup and -hold mend setup misses, then hold misses and paths
 #      within ROUTE_ECO_HOLD_MARGIN ps. Before them, the port registers'
@@ -25,7 +25,7 @@
 #      grid and the nets named in the router's last report lose their wires
 #      and are routed again by incremental global routing and detailed
 #      routing. Fillers are taken out first and put back last.
-#   5. Extraction again, written to 6_1_eco.spef for the threshold-swap ECO
+#   5. Extraction again, written to 6_1_eco_routed.spef for the threshold-swap ECO
 #      that follows (timing_eco.tcl).
 #
 # ROUTE_ECO_MODE selects how much may change:
@@ -40,12 +40,17 @@
 #          spacing faults in signoff's routing check, runs/top_eco.rst). The
 #          grid is not laid again, so the ingress macros' M6 straps that
 #          pdn.tcl now gives stay missing on a database routed before them.
-#   route  every step above. Tried on the first pass's routed top: its
-#          detailed routing went from 47,000 violations at 10% of its first
-#          pass to 445,000 at 20%, twice, and was stopped; cause not traced.
+#   route  every step above, on the database that eco_apply.tcl wrote
+#          after the swap mode, with the swap mode's SPEF (ROUTE_ECO_SPEF)
+#          in place of step 3's extraction; step 5 writes 6_1_eco_routed.spef.
+#          Two earlier trials, which extracted here before routing, sent the
+#          detailed router from 47,000 violations at 10% of its first pass
+#          to 445,000 at 20% and were stopped: the extraction had dropped
+#          the router's patches from every wire (runs/top_eco.rst 3.1).
 #
 # Environment:
 #   ROUTE_ECO_MODE         swap or route (above)
+#   ROUTE_ECO_SPEF         route mode: SPEF of the database as read
 #   ROUTE_ECO_HOLD_MARGIN  hold margin of repair_timing (ps)
 #   ROUTE_ECO_DRT_ITERS    detailed-routing iterations
 #   NUM_CORES              threads
@@ -300,8 +305,20 @@ set ::clock_tree_built 1
 source $::env(ROUTE_ECO_SDC)
 # In swap mode no wire changes after this, so this extraction is the one
 # that the threshold-swap ECO reads.
+# In route mode no extraction runs before routing: extraction drops the
+# router's patches from every wire, and the detailed router, which starts
+# from the whole database, then has tens of thousands of minimum-area and
+# corner-spacing faults to mend on nets that the ECO never touched (the two
+# stopped trials of runs/top_eco.rst 3.1 extracted here). The SPEF of the
+# same wiring, extracted by the swap mode in a session that wrote no
+# database, is read instead (ROUTE_ECO_SPEF).
 if {$mode eq "route"} {
-  extract_and_read $::env(RESULTS_DIR)/6_1_eco_before.spef
+  if {![env_var_exists_and_non_empty ROUTE_ECO_SPEF] || ![file exists $::env(ROUTE_ECO_SPEF)]} {
+    utl::error FLW 989 "route_eco: route mode needs ROUTE_ECO_SPEF, the swap mode's SPEF of this wiring"
+  }
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(ROUTE_ECO_SPEF)
+  }
 } else {
   extract_and_read $::env(RESULTS_DIR)/6_1_eco.spef
 }
@@ -624,5 +641,5 @@ global_connect
 
 # Written before extraction, which drops the router's patches from the wires
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-extract_and_read $::env(RESULTS_DIR)/6_1_eco.spef
+extract_and_read $::env(RESULTS_DIR)/6_1_eco_routed.spef
 report_corners routed
