@@ -130,6 +130,10 @@ route_eco_done  := $(call results,mastic_dpr)/6_1_route_eco.done
 TOP_REPORT_VARS ?= PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 ROUTE_ECO_CORES ?= 8
+# The route mode's detailed routing of the whole top: 14 threads, and
+# iterations 0 to 7 (the first pass's ninth, "stubborn tiles" iteration took
+# 46 GB at 8 threads and mended 16 of 30 faults)
+ROUTE_ROUTE_CORES ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
@@ -144,10 +148,11 @@ $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_apply
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_1_route_eco_r NUM_CORES=$(ROUTE_ECO_CORES) ROUTE_ECO_MODE=route \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_r NUM_CORES=$(ROUTE_ROUTE_CORES) ROUTE_ECO_MODE=route \
 	  ROUTE_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco.spef \
 	  ROUTE_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc ROUTE_ECO_HOLD_MARGIN=10 \
-	  ROUTE_ECO_DRT_ITERS=12
+	  ROUTE_ECO_REROUTE=all ROUTE_ECO_CLOCK_SLEW=60 ROUTE_ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
+	  ROUTE_ECO_DRT_ITERS=7
 	touch $@
 
 $(timing_eco_done): $(route_eco_done) flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py

@@ -21,10 +21,14 @@
 #      -setup and -hold mend setup misses, then hold misses and paths
 #      within ROUTE_ECO_HOLD_MARGIN ps. Before them, the port registers'
 #      clock branches are balanced again on the extracted layout (3a).
+#      In route mode, register clock pins whose slew is over
+#      ROUTE_ECO_CLOCK_SLEW get a clock buffer of their own (3b).
 #   4. Routing. Nets of new, moved or resized cells, the nets cut by the new
 #      grid and the nets named in the router's last report lose their wires
 #      and are routed again by incremental global routing and detailed
-#      routing. Fillers are taken out first and put back last.
+#      routing; with ROUTE_ECO_REROUTE=all every other signal net loses its
+#      wires too. The database is written before detailed routing
+#      (6_1_eco_pre_drt.odb). Fillers are taken out first and put back last.
 #   5. Extraction again, written to 6_1_eco_routed.spef for the threshold-swap ECO
 #      that follows (timing_eco.tcl).
 #
@@ -51,6 +55,11 @@
 # Environment:
 #   ROUTE_ECO_MODE         swap or route (above)
 #   ROUTE_ECO_SPEF         route mode: SPEF of the database as read
+#   ROUTE_ECO_CLOCK_SLEW   route mode: register clock pins over this slew (ps)
+#                          get a buffer of their own (3b); unset: none
+#   ROUTE_ECO_CLOCK_BUFFER master of those buffers
+#   ROUTE_ECO_REROUTE      route mode: all (every signal net routed again on
+#                          its guides) or touched (only the nets of step 4)
 #   ROUTE_ECO_HOLD_MARGIN  hold margin of repair_timing (ps)
 #   ROUTE_ECO_DRT_ITERS    detailed-routing iterations
 #   NUM_CORES              threads
@@ -582,6 +591,61 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 log_cmd global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# 3b. Register clock pins' slew
+# ----------------------------------------------------------------------------
+
+# repair_design leaves clock nets alone. A register clock pin whose slew
+# over the loaded corners (the slow one sets it) is above
+# ROUTE_ECO_CLOCK_SLEW ps gets a clock buffer of its own beside it, on the
+# same clock net. The first pass left one such pin far from its leaf
+# buffer (u_core_reset_sync.u_stage1, 77 um away: 89.6 ps at SS, 76.7 ps
+# at TT against the specification's 60 ps at TT); the next worst read 42.9
+# ps at SS. The bar is the specification's TT figure, applied at the slow
+# corner, which is the stricter reading.
+set clock_buffers 0
+if {[env_var_exists_and_non_empty ROUTE_ECO_CLOCK_SLEW]} {
+  set buffer_master [[ord::get_db] findMaster $::env(ROUTE_ECO_CLOCK_BUFFER)]
+  if {$buffer_master eq "NULL"} {
+    utl::error FLW 993 "route_eco: clock buffer $::env(ROUTE_ECO_CLOCK_BUFFER) not found"
+  }
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set iterm [$inst findITerm CLK]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+        || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max]
+    if {$slew > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+      lappend slow_pins [list $inst $slew]
+    }
+  }
+  foreach entry $slow_pins {
+    lassign $entry inst slew
+    set name [$inst getName]/CLK
+    set iterm [$inst findITerm CLK]
+    set old_net [$iterm getNet]
+    set buffer_name "clk_pin_buf_[incr clock_buffers]"
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    dict set ::extra_nets [$old_net getName] 1
+    dict set ::extra_nets [$net getName] 1
+    utl::info FLW 994 [format "route_eco: %s slew %.1f ps, buffered by %s" $name $slew $buffer_name]
+  }
+}
+utl::info FLW 995 "route_eco: $clock_buffers register clock pins buffered for slew"
+
 log_cmd repair_design
 # Times are in the SDC's unit, ps
 log_cmd repair_timing -setup -skip_gate_cloning
@@ -627,6 +691,33 @@ foreach name [lsort -unique [concat [dict keys $touched] [dict keys $cut_nets] [
 utl::info FLW 976 "route_eco: wires of $destroyed nets destroyed for routing again"
 
 log_cmd global_route -end_incremental
+
+# With ROUTE_ECO_REROUTE=all every signal net loses its wires, and the
+# detailed router routes the whole top again on the global router's guides.
+# With the untouched nets' wires kept, the first route-mode trial that kept
+# the router's patches stopped in the third pass of detailed routing with
+# DRT-1231 (no access point on the scan-enable pin of a flop in
+# g_lane[0].u_queue, a net that the ECO did not touch), after 1 h 40 min;
+# the router computes access points afresh only for pins that it routes
+# from the start.
+if {[env_var_equals ROUTE_ECO_REROUTE all]} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr all
+    }
+  }
+  utl::info FLW 990 "route_eco: ROUTE_ECO_REROUTE=all, wires of $all more nets destroyed"
+}
+
+# The database before detailed routing, so that a stopped detailed route
+# can be started again from it
+log_cmd write_db $::env(RESULTS_DIR)/6_1_eco_pre_drt.odb
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
   -droute_end_iter $::env(ROUTE_ECO_DRT_ITERS) -verbose 1
 
