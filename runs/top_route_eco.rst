@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. top_route_eco.rst : route mode of the top's ECO stage
+.. ===========================================================================
+
+=====================================================
+Run record: route mode of the top's ECO stage
+=====================================================
+
+1. Run
+======
+
+This record continues ``top_eco.rst`` on the same machine and build. Its
+input is the top database that ``top_eco.rst`` 4.1 rebuilt by the
+committed stages (first pass's routed top, ``route_eco.tcl`` in swap
+mode, ``eco_apply.tcl``, ``timing_eco.tcl``), with the swap mode's
+extraction ``6_1_eco.spef`` of the same wiring. The partition and its
+views are those of ``first_pass.rst``. The stages ran at the commits
+named in each section; signoff was ``signoff 1.6d``.
+
+2. The rebuilt database's routing check
+=======================================
+
+``signoff run signoff/mastic_dpr.toml --only routing -j 4`` (SIGNOFF
+PARTIAL, 57 min; console output ``top_eco/mastic_dpr_rebuilt_routing.txt``)
+read the rebuilt database: 5 of 6 items pass, and the router's faults are
+down from 38,095 on the database that had lost its patches to 4 M3
+spacing faults to VSS (at x = 411.3, 378.9 and 6.2 um and one more), the
+count of the first pass's own run. This confirms that ``eco_apply.tcl``
+keeps the patches. The DRC check was started on it and stopped, to leave
+the cores to the route mode below; it has not been run on that database.
+
+3. Why the route mode diverged
+==============================
+
+The two stopped trials of ``top_eco.rst`` 3.1 extracted the routed
+database in the ECO session (step 3 of ``route_eco.tcl``) before routing.
+Extraction drops the router's patches from every wire (``top_eco.rst``
+4.1), so the detailed router, which loads the whole database, started
+with tens of thousands of minimum-area and corner-spacing faults on nets
+that the ECO had not touched: 47,000 at 10% of its first pass, where the
+first pass's own detailed route read 242. Since commit 4fd535c the route
+mode reads the swap mode's SPEF (``ROUTE_ECO_SPEF``) and extracts only
+after it has written the database.
+
+4. First trial with the patches kept (commit 4fd535c)
+=====================================================
+
+``route_eco.tcl`` in route mode, 10 threads (summary lines of its
+console output: ``top_route_eco/route_trial1.txt``):
+
+- grid laid again from ``pdn.tcl``: 220 M6 supply shapes over the ingress
+  macros, 46 signal nets cut by them; ``pdn_vias.tcl`` found the V6
+  arrays already mended (the via definition keeps its name);
+- before: SS setup -39.55 ps, hold -90.97 ps; FF setup +262.4 ps, hold
+  -79.43 ps (the figures of ``top_eco.rst``);
+- port branches: no delay stage taken off or added (each trial step made
+  the worst offset larger);
+- ``repair_design``: 36 slew misses, 8 cells resized, 3 buffers;
+  ``repair_timing -setup``: 14 cells resized, SS setup +3.40 ps;
+  ``repair_timing -hold -hold_margin 10``: 1,729 hold buffers, SS hold
+  +20.62 ps and FF hold +1.02 ps (within the margin at FF not everywhere,
+  RSZ-0064);
+- 5,948 cells added, moved or resized, 6,710 nets' wires destroyed.
+
+Detailed routing:
+
+====================== ============ ============
+Pass                   Violations   Time
+====================== ============ ============
+0 (10% of it)          307          2 min 24 s
+0                      6,612        42 min 36 s
+1                      1,013        47 min 48 s
+2                      stopped      45 s
+====================== ============ ============
+
+The first pass's own route read 14,464 and 1,715 after the same passes.
+The third pass stopped with ``DRT-1231``: the scan-enable pin of
+``g_lane[0].u_queue/g_entry[15].value[8]`` had no access point. That net
+was not touched by the ECO; the router computes access points afresh
+only for the pins of nets that it routes from the start. Nothing was
+written (the database is written after detailed routing).
+
+5. Whole reroute on the guides (commit 51fcc64)
+===============================================
+
+``route_eco.tcl`` now destroys every signal net's wires after the
+incremental global route (``ROUTE_ECO_REROUTE=all``), so that every pin
+gets its access points, writes the database before detailed routing
+(``6_1_eco_pre_drt.odb``), and gives a register clock pin whose slew is
+over 60 ps at the slow corner a clock buffer of its own (one pin:
+``u_core_reset_sync.u_stage1/CLK``, 89.6 ps at SS and 76.7 ps at TT, 77 um
+from its leaf buffer; the next worst pin reads 42.9 ps at SS). Detailed
+routing runs iterations 0 to 7 at 14 threads: the first pass's ninth
+("stubborn tiles") iteration took 46 GB at 8 threads.
+
+The run started from the same database with the same repairs (SS setup
++3.40 ps, SS hold +20.62 ps, FF hold +1.02 ps before routing; 5,949
+cells added, moved or resized, 6,711 touched nets and 33,784 more nets
+unrouted). Its detailed routing was running when this record was
+written; its result, the timing-swap stage, the final report and the
+GDS follow in section 6 once they have run.
+
+6. Result
+=========
+
+Not yet run to its end.
+
+7. Tool rows tried again
+========================
+
+``[[inserted]]`` with ``ports = ["scan_in*", "scan_out*",
+"u_part*/scan_in*"]`` was tried again with ``signoff 1.6d`` (``--only
+rtl,equiv`` on a copy of the configuration; console output
+``top_eco/mastic_dpr_inserted_retry.txt``): both checks still stop with
+"u_part*/scan_in* matches no port of the final netlist", so the ``rtl``
+and ``equiv`` rows of the top stay ``tool:`` rows.
