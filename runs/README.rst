@@ -58,6 +58,13 @@ top_eco_route_mode       ECO, detail    --       --        --     --       --   
                          route stopped
 top_eco                  ECO (swap),    -39.6    -0.15     -91.0  0        38095 53.9   39,940
                          GDS, signoff
+top_eco_rebuilt          ECO (swap,     -39.6    --        -91.0  0        4     53.9   39,940
+                         replayed),                                        (M3)
+                         partial
+top_route_eco_kept       ECO (route),   +3.4     --        +1.0   --       1,013 --     --
+                         stopped                                           (DRT)
+top_route_eco_all        ECO (route),   +3.4     --        +1.0   --       --    --     --
+                         whole reroute
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -109,6 +116,14 @@ Records:
   top's ECO stage (its route mode stopped in detailed routing, its swap
   mode run), the GDS cell fix, and the top's second ``signoff`` run and
   own checks. Its hold column is the worst corner's (SS).
+
+- ``top_route_eco.rst`` covers the rebuilt ECO database's routing check
+  (``top_eco_rebuilt``; its slack and hold are the partial run's of
+  ``top_eco.rst`` 4.1), the cause of the route mode's divergence, its trial
+  with the router's patches kept, stopped by DRT-1231 in the third pass of
+  detailed routing, and the whole reroute that followed. The route rows'
+  slack and hold are the ECO session's estimates before detailed routing
+  on the swap mode's extraction (SS setup, FF hold), not signoff figures.
 
 ``signoff.csv`` holds the partition's main figures as ``signoff run
 --record`` wrote them, for the sign-off command's record check.
