@@ -130,9 +130,10 @@ route_eco_done  := $(call results,mastic_dpr)/6_1_route_eco.done
 TOP_REPORT_VARS ?= PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 ROUTE_ECO_CORES ?= 8
-# The route mode's detailed routing of the whole top: 14 threads, and
-# iterations 0 to 7 (the first pass's ninth, "stubborn tiles" iteration took
-# 46 GB at 8 threads and mended 16 of 30 faults)
+# The route mode's detailed routing of the whole top: 14 threads and
+# iterations 0 to 7 (2 h 42 min in runs/top_route_eco.rst). The last of
+# them is a "stubborn tiles" iteration, which peaked at 45.6 GB there
+# (46 GB at 8 threads in the first pass): run nothing beside it.
 ROUTE_ROUTE_CORES ?= 14
 
 .PHONY: eco-mastic_dpr

@@ -93,17 +93,59 @@ from its leaf buffer; the next worst pin reads 42.9 ps at SS). Detailed
 routing runs iterations 0 to 7 at 14 threads: the first pass's ninth
 ("stubborn tiles") iteration took 46 GB at 8 threads.
 
-The run started from the same database with the same repairs (SS setup
-+3.40 ps, SS hold +20.62 ps, FF hold +1.02 ps before routing; 5,949
-cells added, moved or resized, 6,711 touched nets and 33,784 more nets
-unrouted). Its detailed routing was running when this record was
-written; its result, the timing-swap stage, the final report and the
-GDS follow in section 6 once they have run.
+The run (summary lines: ``top_route_eco/route_all.txt``) started from
+the same database with the same repairs (SS setup +3.40 ps, SS hold
++20.62 ps, FF hold +1.02 ps before routing, on the old wiring's
+extraction; 5,949 cells added, moved or resized; 6,711 touched nets and
+33,784 more nets unrouted) and wrote ``6_1_eco_pre_drt.odb``.
+
+====================== ============ ============ ==========
+Iteration              Violations   Time         Peak memory
+====================== ============ ============ ==========
+0                      14,721       36 min 42 s  24.4 GB
+1                      1,832        43 min 30 s  27.1 GB
+2                      1,116        23 min 25 s
+3                      144          19 min 24 s
+4                      49           7 min 6 s
+5 (guides tiles)       19           2 min 45 s
+6 (guides tiles)       19           34 s
+7 (stubborn tiles)     11           28 min 50 s  45.6 GB
+====================== ============ ============ ==========
+
+Detailed routing took 2 h 42 min at 14 threads and left 11 violations
+(5 M3 metal spacing, 6 rechecks on M2 and M3). The database was written
+(``6_1_fill.odb``) and extracted (``6_1_eco_routed.spef``). The session
+then stopped with a Tcl error after its last step: the script file had
+been edited (comments only) while it ran, and the interpreter read the
+shifted text past its end; every step had run.
 
 6. Result
 =========
 
-Not yet run to its end.
+On the extracted routing the session read:
+
+=================== =========== =========== =========== ===========
+Point               SS setup    SS hold     FF setup    FF hold
+=================== =========== =========== =========== ===========
+before routing      +3.40 ps    +20.62 ps   +265.31 ps  +1.02 ps
+routed              -367.50 ps  +33.07 ps   +234.20 ps  -5.91 ps
+after timing_eco    -367.50 ps  +33.07 ps   +234.20 ps  -4.29 ps
+=================== =========== =========== =========== ===========
+
+``timing_eco.tcl`` made 120 hold swaps and no setup swap (excerpt:
+``top_route_eco/timing_eco.txt``). The worst setup path runs from
+``u_part3/bist_fail[2]`` to ``u_core_control.bist_fail_q[14]``, the pin
+whose slew the electrical row already named: ``repair_design`` had put
+an ``HB1xp67`` cell (``wire17498``) on that long net, and on the routed
+wire it takes 379.7 ps and leaves a 149 ps setup time at the register.
+The repairs ran on the swap mode's SPEF, in which the new nets carry no
+parasitics, so the weak cell looked sufficient. The cause is in the
+stage, not in the router: the route mode needs a second repair on the
+routed extraction (resizing that cell and any like it), with its own
+routing of the touched nets, before the database can pass.
+
+The final report and GDS of this database were running when this record
+was written. It has had no ``signoff`` run.
 
 7. Tool rows tried again
 ========================
