@@ -90,8 +90,9 @@ gets its access points, writes the database before detailed routing
 over 60 ps at the slow corner a clock buffer of its own (one pin:
 ``u_core_reset_sync.u_stage1/CLK``, 89.6 ps at SS and 76.7 ps at TT, 77 um
 from its leaf buffer; the next worst pin reads 42.9 ps at SS). Detailed
-routing runs iterations 0 to 7 at 14 threads: the first pass's ninth
-("stubborn tiles") iteration took 46 GB at 8 threads.
+routing runs iterations 0 to 7 at 14 threads; the first pass's
+"stubborn tiles" iteration had taken 46 GB at 8 threads, and this run's
+last iteration is one too (below).
 
 The run (summary lines: ``top_route_eco/route_all.txt``) started from
 the same database with the same repairs (SS setup +3.40 ps, SS hold
