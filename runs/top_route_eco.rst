@@ -145,8 +145,16 @@ stage, not in the router: the route mode needs a second repair on the
 routed extraction (resizing that cell and any like it), with its own
 routing of the touched nets, before the database can pass.
 
-The final report and GDS of this database were running when this record
-was written. It has had no ``signoff`` run.
+The final report, the GDS and ``gds_cells.py`` then ran on it (208 doubly
+drawn cells set right, the top's ``VIA_VIA45_1_2_58_58`` split off).
+A whole ``signoff`` run has not read it.
+
+.. image:: mastic_dpr_route_eco.png
+   :width: 700
+   :alt: the routed top after the route-mode ECO, drawn from its GDS
+
+``mastic_dpr_route_eco.png`` was drawn by ``flow/common/gds_image.py``
+from that GDS (M2 to M7).
 
 7. Tool rows tried again
 ========================
