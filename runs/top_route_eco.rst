@@ -147,7 +147,38 @@ routing of the touched nets, before the database can pass.
 
 The final report, the GDS and ``gds_cells.py`` then ran on it (208 doubly
 drawn cells set right, the top's ``VIA_VIA45_1_2_58_58`` split off).
-A whole ``signoff`` run has not read it.
+A whole ``signoff`` run has not read it. ``signoff run
+signoff/mastic_dpr.toml --only slack,clocks,electrical,grid,macros,ir,lvs
+-j 10`` did (console output as far as it had run at this commit:
+``top_route_eco/mastic_dpr_partial.txt``):
+
+============ ==============================================================
+Check        Route-mode database
+============ ==============================================================
+grid         passes: the ingress macros' M6 straps join the grid (its
+             pending row, written for the earlier database, is removed)
+macros       passes (row removed)
+clocks       passes: ``u_core_reset_sync.u_stage1/CLK`` is under 60 ps at
+             TT behind its own buffer (row removed)
+lvs          passes: VDD and VSS reach the ingress macros (row removed)
+slack        setup -367.5 ps at SS, 5 endpoints (0.70 ns in all; the
+             second is ``u_core_control.markers_q`` at -320.6 ps); hold
+             met at SS and TT, -1.6 ps at FF on 8 endpoints (6.6 ps in
+             all, ``s_axis_tdata[255]`` into ``u_ingress/write_data``)
+electrical   slew over 0.32 ns on 34 pins at SS, 5 at TT, 21 at FF (worst
+             ``bist_fail_q[14]`` D, 0.87 ns at SS); capacitance over
+             23.04 fF on 3 pins (``wire17498/Y`` 36.5 fF, ``wire17499/Y``
+             30.1 fF)
+ir           still running at this commit
+============ ==============================================================
+
+Against the swap-mode database (``top_eco.rst``), hold went from -91.0
+ps at SS and -79.4 ps at FF (1,088 endpoints) to met at SS and TT and
+-1.6 ps at FF; the ingress supply, the macros, lvs and the clock pin's
+slew are mended. Setup and slew now fail on the two registers behind the
+weak repair buffers, which the route mode's next repair (on the routed
+extraction) has to resize; routing and DRC have not been judged on this
+database.
 
 .. image:: mastic_dpr_route_eco.png
    :width: 700
