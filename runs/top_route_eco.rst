@@ -149,7 +149,8 @@ The final report, the GDS and ``gds_cells.py`` then ran on it (208 doubly
 drawn cells set right, the top's ``VIA_VIA45_1_2_58_58`` split off).
 A whole ``signoff`` run has not read it. ``signoff run
 signoff/mastic_dpr.toml --only slack,clocks,electrical,grid,macros,ir,lvs
--j 10`` did (console output as far as it had run at this commit:
+-j 10`` did (SIGNOFF FAIL, since four pending rows written for the
+earlier database had nothing left to hold; console output:
 ``top_route_eco/mastic_dpr_partial.txt``):
 
 ============ ==============================================================
@@ -169,7 +170,9 @@ electrical   slew over 0.32 ns on 34 pins at SS, 5 at TT, 21 at FF (worst
              ``bist_fail_q[14]`` D, 0.87 ns at SS); capacitance over
              23.04 fF on 3 pins (``wire17498/Y`` 36.5 fF, ``wire17499/Y``
              30.1 fF)
-ir           still running at this commit
+ir           computed now that the grid is in one piece: 3.16% on VDD
+             (22.1 mV) and 2.76% on VSS (19.3 mV), both at ``u_part2``
+             near (498.2, 98.5) um, against the top's 1.8%; not yet traced
 ============ ==============================================================
 
 Against the swap-mode database (``top_eco.rst``), hold went from -91.0
@@ -187,7 +190,31 @@ database.
 ``mastic_dpr_route_eco.png`` was drawn by ``flow/common/gds_image.py``
 from that GDS (M2 to M7).
 
-7. Tool rows tried again
+7. Own checks
+=============
+
+The own scripts ran on the route-mode database's final netlist, SPEF and
+GDS (copied to ``build/views/mastic_dpr``); logs were read to their
+verdict lines.
+
+=================================== ========= ===========================================
+Script                              Verdict   Figures
+=================================== ========= ===========================================
+``scripts/flat_timing.sh``          FAIL      func SS setup -374.5 ps (TNS -18.9 ns),
+                                              hold -30.1 ps at ``m_axis_tlast``
+                                              (output budget); FF hold -7.6 ps; shift
+                                              the same for hold; 0 unconstrained, 0
+                                              unannotated
+``scripts/scan_shift.sh``           PASS      every chain of both levels shifts, 1,573 s
+``scripts/four_state.sh``           PASS      no control output unknown in 320 cycles
+``scripts/latency.sh``              PASS      19 cycles from a centre-row bank read
+``scripts/slvt_share.py``           PASS      32.6% in total (partition 33.9%)
+``scripts/utilization.py``          FAIL      partition 48.3% (target 53%), top 54.0%
+``scripts/power_sources.py``        PASS      configurations up to date
+``scripts/ir_maps.py``              not run   it maps a whole signoff run's ir output
+=================================== ========= ===========================================
+
+8. Tool rows tried again
 ========================
 
 ``[[inserted]]`` with ``ports = ["scan_in*", "scan_out*",
