@@ -299,7 +299,14 @@ at the top                                 after its ECO stage
                                            window; port register skew
                                            passes; ir not computed, since
                                            the ingress macros' supply is
-                                           cut off (grid); hold open
+                                           cut off (grid); hold open.
+                                           Partial run on the route-mode
+                                           ECO database
+                                           (``runs/top_route_eco.rst``):
+                                           grid passes, ir 3.16% VDD and
+                                           2.76% VSS (bar 1.8%), hold
+                                           met at SS and TT, -1.6 ps at
+                                           FF; setup -367.5 ps at SS
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in
@@ -307,7 +314,10 @@ Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            the ECO database
                                            (``runs/top_eco.rst``)
 Scan shift, four-state and latency scripts pass on both levels' final
-                                           netlists (``runs/top_eco.rst``)
+                                           netlists (``runs/top_eco.rst``,
+                                           and again on the route-mode
+                                           database,
+                                           ``runs/top_route_eco.rst``)
 Utilization script (R18)                   run on both final databases:
                                            partition 48.3% (fails its
                                            53%), top 53.9%
