@@ -63,7 +63,7 @@ top_eco_rebuilt          ECO (swap,     -39.6    --        -91.0  0        4    
                          partial
 top_route_eco_kept       ECO (route),   +3.4     --        +1.0   --       1,013 --     --
                          stopped                                           (DRT)
-top_route_eco_all        ECO (route),   -367.5   --        -4.29  --       11    --     --
+top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5     54.0   --
                          whole reroute                                     (DRT)
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 

@@ -175,13 +175,17 @@ ir           computed now that the grid is in one piece: 3.16% on VDD
              near (498.2, 98.5) um, against the top's 1.8%; not yet traced
 ============ ==============================================================
 
+``signoff run signoff/mastic_dpr.toml --only routing -j 14`` (SIGNOFF
+PARTIAL, 52 min; console output ``top_route_eco/mastic_dpr_routing.txt``)
+then found 5 of 6 items passing and 5 M3 spacing faults to VSS, of the
+same kind as the first pass's 4. DRC has not been run on this database.
+
 Against the swap-mode database (``top_eco.rst``), hold went from -91.0
 ps at SS and -79.4 ps at FF (1,088 endpoints) to met at SS and TT and
 -1.6 ps at FF; the ingress supply, the macros, lvs and the clock pin's
 slew are mended. Setup and slew now fail on the two registers behind the
 weak repair buffers, which the route mode's next repair (on the routed
-extraction) has to resize; routing and DRC have not been judged on this
-database.
+extraction) has to resize.
 
 .. image:: mastic_dpr_route_eco.png
    :width: 700
