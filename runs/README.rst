@@ -64,7 +64,8 @@ top_eco_rebuilt          ECO (swap,     -39.6    --        -91.0  0        4    
 top_route_eco_kept       ECO (route),   +3.4     --        +1.0   --       1,013 --     --
                          stopped                                           (DRT)
 top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5     54.0   --
-                         whole reroute                                     (DRT)
+                         whole reroute,                                    (M3)
+                         partial
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -122,10 +123,10 @@ Records:
   ``top_eco.rst`` 4.1), the cause of the route mode's divergence, its trial
   with the router's patches kept, stopped by DRT-1231 in the third pass of
   detailed routing, and the whole reroute that followed. The route rows'
-  slack and hold are the ECO session's figures (SS setup, FF hold), before
-  detailed routing on the swap mode's extraction for the stopped trial and
-  on the routed extraction after the timing swaps for the whole reroute;
-  neither is a signoff figure.
+  slack and hold of ``top_route_eco_kept`` are the ECO session's figures
+  before detailed routing (SS setup, FF hold), not signoff figures; those
+  of ``top_route_eco_all`` come from partial ``signoff`` runs on its
+  database (slack at SS for setup, FF for hold, and the routing check).
 
 ``signoff.csv`` holds the partition's main figures as ``signoff run
 --record`` wrote them, for the sign-off command's record check.
