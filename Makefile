@@ -129,6 +129,8 @@ route_eco_done  := $(call results,mastic_dpr)/6_1_route_eco.done
 # judge the grid. Set TOP_REPORT_VARS= to run the flow's analysis.
 TOP_REPORT_VARS ?= PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
+repair_eco_done := $(call results,mastic_dpr)/6_1_repair_eco.done
+REPAIR_ECO_CORES ?= 6
 ROUTE_ECO_CORES ?= 8
 # The route mode's detailed routing of the whole top: 14 threads and
 # iterations 0 to 7 (2 h 42 min in runs/top_route_eco.rst). The last of
@@ -138,7 +140,7 @@ ROUTE_ROUTE_CORES ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(timing_eco_done)
+	$(MAKE) --no-print-directory $(repair_eco_done)
 
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
@@ -156,11 +158,28 @@ $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_
 	  ROUTE_ECO_DRT_ITERS=7
 	touch $@
 
-$(timing_eco_done): $(route_eco_done) flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
+$(timing_eco_done): $(route_eco_done) flow/common/timing_eco.tcl
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_timing_eco \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
 	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco_routed.spef
+	touch $@
+
+# Second repair round on the routed extraction (flow/mastic_dpr/repair_eco.tcl:
+# sizing, threshold swaps and hold buffers, only the touched nets routed
+# again), then a second threshold-swap round on its extraction, the final
+# report and the GDS.
+$(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
+                    flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
+	flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(REPAIR_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco_routed.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_DRT_ITERS=5 REPAIR_ECO_REROUTE_PINS=SE
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_2 \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep_routed.spef
 	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
 	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
 	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
