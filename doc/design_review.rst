@@ -306,7 +306,18 @@ at the top                                 after its ECO stage
                                            grid passes, ir 3.16% VDD and
                                            2.76% VSS (bar 1.8%), hold
                                            met at SS and TT, -1.6 ps at
-                                           FF; setup -367.5 ps at SS
+                                           FF; setup -367.5 ps at SS.
+                                           Whole run on the same
+                                           database
+                                           (``runs/top_repair_eco.rst``
+                                           2): every check made; drc,
+                                           lvs, grid, clocks, power and
+                                           the rest pass; slack,
+                                           electrical, routing (5 M3
+                                           faults), ir and the tool rows
+                                           open. IR traced (section 3)
+                                           and mapped at 1.25 times
+                                           peak: 4.62% in all on VDD
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in

@@ -65,7 +65,7 @@ top_route_eco_kept       ECO (route),   +3.4     --        +1.0   --       1,013
                          stopped                                           (DRT)
 top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5     54.0   --
                          whole reroute,                                    (M3)
-                         partial
+                         whole signoff
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -126,10 +126,16 @@ Records:
   slack and hold of ``top_route_eco_kept`` are the ECO session's figures
   before detailed routing (SS setup, FF hold), not signoff figures; those
   of ``top_route_eco_all`` come from partial ``signoff`` runs on its
-  database (slack at SS for setup, FF for hold, and the routing check).
+  database (slack at SS for setup, FF for hold, and the routing check),
+  which the whole run of ``top_repair_eco.rst`` 2 confirms.
 
-``signoff.csv`` holds the partition's main figures as ``signoff run
---record`` wrote them, for the sign-off command's record check.
+- ``top_repair_eco.rst`` covers the top's first whole ``signoff`` run on a
+  database that keeps the router's patches (the route-mode database), the
+  trace of the top's drop and its maps at 1.25 times peak, and the repair
+  round on the routed extraction.
+
+``signoff.csv`` holds both levels' main figures as ``signoff run
+--record`` wrote them (the top's from ``top_repair_eco.rst`` 2), for the sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and
