@@ -172,4 +172,22 @@ net on a register's ``SE`` pin before detailed routing (233 nets), and
 stop and starts again from ``6_1_rep_pre_drt.odb``. The second try
 started from that database at 6 threads.
 
-@@REPAIR2@@
+============ ============ ============
+Pass         Violations   Time
+============ ============ ============
+0            3,524        about 1 h
+1            1,439        1 h 7 min
+2            1,043 at 80% (running)
+============ ============ ============
+
+At this record's commit the detailed route was still in its third pass,
+at 6 threads; no DRT-1231 stop had come, so the scan-enable nets were
+the pins' common cause in both stops. The first pass took about as long
+as a whole reroute's at 14 threads: the router goes over every tile of
+the top in its first pass, whatever the number of touched nets, and 233
+scan-enable nets span the whole top. The database that the stage writes,
+its extraction, the second threshold-swap round, the final report and the
+GDS follow in ``make signoff`` (``Makefile``, target of
+``6_1_repair_eco.done``); the figures of this record's section 2 remain
+those of the route-mode database until a run of the repaired one is
+recorded here.
