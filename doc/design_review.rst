@@ -317,7 +317,12 @@ at the top                                 after its ECO stage
                                            faults), ir and the tool rows
                                            open. IR traced (section 3)
                                            and mapped at 1.25 times
-                                           peak: 4.62% in all on VDD
+                                           peak: 4.62% in all on VDD.
+                                           Partial run after the repair
+                                           round (section 5 there):
+                                           setup -150.5 ps at SS, hold
+                                           -1.3 ps at FF, clocks, lvs
+                                           and grid pass
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in

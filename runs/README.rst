@@ -66,6 +66,9 @@ top_route_eco_kept       ECO (route),   +3.4     --        +1.0   --       1,013
 top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5     54.0   --
                          whole reroute,                                    (M3)
                          whole signoff
+top_repair_eco           ECO (repair),  -150.5   -0.40     -1.3   --       23    54.0   --
+                         kept wires,                                       (DRT)
+                         partial
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -132,7 +135,8 @@ Records:
 - ``top_repair_eco.rst`` covers the top's first whole ``signoff`` run on a
   database that keeps the router's patches (the route-mode database), the
   trace of the top's drop and its maps at 1.25 times peak, and the repair
-  round on the routed extraction.
+  round on the routed extraction (``top_repair_eco``: slack and hold from
+  a partial ``signoff`` run, DRC from the router's own count).
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``top_repair_eco.rst`` 2), for the sign-off command's record check.

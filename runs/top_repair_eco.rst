@@ -158,7 +158,10 @@ Detailed routing kept every other wire. Its first pass reached 60% with
 ``g_lane[2].u_queue/g_entry[18].value[38]$_DFF_P_/SE``, a scan-enable pin
 on ``net10886`` (31 pins), which the ECO had not touched. The trial of
 ``top_route_eco.rst`` 4 had stopped on the scan-enable pin of another
-queue register (``net10973``, 58 pins). The pin access report listed no
+queue register (``net10973``, 58 pins). The router's other threads went
+on after the message, and the session was stopped by hand 15 minutes
+later; ``repair_eco.sh`` then took the pin and started again, and was
+stopped too, to start the second try below. The pin access report listed no
 standard-cell pin without an access point (``#stdCellPinNoAp = 0``), and
 neither register's cell had been swapped, so the cause inside the router
 is not known.
@@ -177,17 +180,99 @@ Pass         Violations   Time
 ============ ============ ============
 0            3,524        about 1 h
 1            1,439        1 h 7 min
-2            1,043 at 80% (running)
+2            1,198        35 min
+3            75           26 min
+4 (guides)   29           2 min
+5 (guides)   23           1 min
 ============ ============ ============
 
-At this record's commit the detailed route was still in its third pass,
-at 6 threads; no DRT-1231 stop had come, so the scan-enable nets were
-the pins' common cause in both stops. The first pass took about as long
-as a whole reroute's at 14 threads: the router goes over every tile of
-the top in its first pass, whatever the number of touched nets, and 233
-scan-enable nets span the whole top. The database that the stage writes,
-its extraction, the second threshold-swap round, the final report and the
-GDS follow in ``make signoff`` (``Makefile``, target of
-``6_1_repair_eco.done``); the figures of this record's section 2 remain
-those of the route-mode database until a run of the repaired one is
-recorded here.
+Detailed routing took 3 h 16 min at 6 threads and no DRT-1231 stop
+came, so the scan-enable nets were the common cause of both stops. The
+first pass took about as long as a whole reroute's at 14 threads: the
+router goes over every tile of the top in it, and the 233 scan-enable nets
+span the whole top. It left 23 violations on M3 (22 metal spacing, most of
+them between VSS and scan-enable nets, and one end-of-line keep-out),
+against the route-mode database's 11.
+
+On the new extraction (``6_1_rep_routed.spef``) the session read:
+
+=================== =========== =========== =========== ===========
+Point               SS setup    SS hold     FF setup    FF hold
+=================== =========== =========== =========== ===========
+before (routed      -367.50 ps  +33.07 ps   +234.20 ps  -6.70 ps
+extraction)
+after the repairs   +0.33 ps    +33.07 ps   +272.24 ps  -6.70 ps
+(same extraction)
+routed              -150.46 ps  +31.89 ps   +272.19 ps  -6.18 ps
+after the second    -150.46 ps  +31.89 ps   +275.12 ps  -3.77 ps
+threshold round
+=================== =========== =========== =========== ===========
+
+The second threshold-swap round (``timing_eco.tcl`` on
+``6_1_rep_routed.spef``; log excerpt ``top_repair_eco/timing_eco_2.txt``)
+found no swap that helps. The worst path is now ``u_part3/marker_done``
+to ``u_core_control.markers_q``: ``wire17499``, resized to
+``BUFx2_ASAP7_75t_SL``, takes 80.6 ps where the ``HB1xp67`` took most of
+the old miss, but the next stage, ``wire19237``, is one of the 10
+``HB1xp67`` buffers that this round's ``repair_design`` put on new nets
+without parasitics, and takes 192.6 ps. The cause of section 4's first
+paragraph thus came back one level down: a repair that buffers long nets
+on an extracted database has to give the new nets parasitics (an estimate
+from the global route, or a second pass on the new extraction) before
+``repair_timing`` trusts them, or avoid new buffers. Neither was run in
+this pass; a third round costs another detailed route of about 3 h at
+6 threads.
+
+5. The repaired database's checks
+=================================
+
+The second threshold round, the final report and the GDS (with
+``gds_cells.py``) then ran on it, and ``signoff run
+signoff/mastic_dpr.toml --only slack,electrical,clocks,lvs,grid,macros
+-j8`` read it (SIGNOFF PARTIAL, 23 min; console output
+``top_repair_eco/mastic_dpr_partial.txt``; the pending rows were still
+those of the route-mode database):
+
+============ ==============================================================
+Check        Repaired database
+============ ==============================================================
+grid, macros pass
+clocks, lvs  pass
+slack        setup -150.5 ps at SS on 4 endpoints (0.40 ns in all), worst
+             ``u_part3/marker_done`` to ``u_core_control.markers_q``; hold
+             met at SS and TT, -1.3 ps at FF on 7 endpoints (4.9 ps in
+             all, ``s_axis_tdata[255]`` into ``u_ingress/write_data``)
+electrical   slew over 0.32 ns on 31 pins at SS, 9 at TT, 23 at FF (worst
+             ``load_slew19230/A``, 0.91 ns at SS); capacitance over 23.04
+             fF on 4 pins (``wire19231/Y`` 46.3 fF, ``wire19233/Y`` 45.5
+             fF), all on the ``HB1xp67`` buffers of this round's
+             ``repair_design``
+============ ==============================================================
+
+Routing, DRC, IR and the rest of a whole run have not read the repaired
+database. Against the route-mode database's whole run, setup is 217 ps
+better and hold 0.3 ps better, and slew and capacitance are worse. The
+pending rows now give the repaired database's figures, since it is the
+one that ``make signoff`` builds and that ``build/`` holds.
+
+.. image:: mastic_dpr_repair_eco.png
+   :width: 700
+   :alt: the routed top after the repair round, drawn from its GDS
+
+``mastic_dpr_repair_eco.png`` was drawn by ``flow/common/gds_image.py``
+from that GDS (M2 to M7).
+
+The own scripts ran on its final netlist, SPEF and GDS (copied to
+``build/views/mastic_dpr``), logs read to their verdict lines:
+
+=================================== ========= ===========================================
+Script                              Verdict   Figures
+=================================== ========= ===========================================
+``scripts/four_state.sh``           PASS      no control output unknown in 320 cycles
+``scripts/latency.sh``              PASS      19 cycles from a centre-row bank read
+``scripts/slvt_share.py``           PASS      16.3% at the top, 32.6% in total
+``scripts/utilization.py``          FAIL      partition 48.3% (target 53%), top 54.0%
+``scripts/power_sources.py``        PASS      configurations up to date
+``scripts/flat_timing.sh``          running   not finished at this record's commit
+``scripts/scan_shift.sh``           running   not finished at this record's commit
+=================================== ========= ===========================================
