@@ -273,6 +273,10 @@ Script                              Verdict   Figures
 ``scripts/slvt_share.py``           PASS      16.3% at the top, 32.6% in total
 ``scripts/utilization.py``          FAIL      partition 48.3% (target 53%), top 54.0%
 ``scripts/power_sources.py``        PASS      configurations up to date
-``scripts/flat_timing.sh``          running   not finished at this record's commit
+``scripts/flat_timing.sh``          FAIL      func SS setup -165.9 ps (TNS -19.5 ns),
+                                              hold -27.3 ps at the ``m_axis_tlast``
+                                              output budget; FF hold -7.6 ps; shift
+                                              the same for hold; 0 unconstrained, 0
+                                              unannotated
 ``scripts/scan_shift.sh``           running   not finished at this record's commit
 =================================== ========= ===========================================
