@@ -278,5 +278,6 @@ Script                              Verdict   Figures
                                               output budget; FF hold -7.6 ps; shift
                                               the same for hold; 0 unconstrained, 0
                                               unannotated
-``scripts/scan_shift.sh``           running   not finished at this record's commit
+``scripts/scan_shift.sh``           PASS      every chain of both levels shifts (top
+                                              chains 5,424 to 5,430 long), 1,938 s
 =================================== ========= ===========================================
