@@ -24,13 +24,13 @@
 #   3. Routing. The nets of new, moved or resized cells lose their wires and
 #      are routed again by incremental global routing and detailed routing.
 #      The database is written before detailed routing
-#      (6_1_rep_pre_drt.odb). A detailed route on a routed database can
+#      (6_1_TAG_pre_drt.odb). A detailed route on a routed database can
 #      stop with DRT-1231 (a pin without access point) on a net that the
 #      ECO did not touch (runs/top_route_eco.rst 4); the nets of the pins
 #      listed in REPAIR_ECO_EXTRA_PINS then lose their wires too, and
 #      REPAIR_ECO_RESUME=1 starts again from the written database
 #      (scripts/repair_eco.sh runs that loop).
-#   4. Fill, write 6_1_fill.odb, then extraction to 6_1_rep_routed.spef
+#   4. Fill, write 6_1_fill.odb, then extraction to 6_1_TAG_routed.spef
 #      (written after the database, since extraction drops the router's
 #      patches from the wires) for the threshold-swap round that follows.
 #
@@ -44,17 +44,39 @@
 #                           absent
 #   REPAIR_ECO_REROUTE_PINS register pin names (such as SE) whose nets lose
 #                           their wires before detailed routing
-#   REPAIR_ECO_RESUME       1: read 6_1_rep_pre_drt.odb and go to step 3's
+#   REPAIR_ECO_RESUME       1: read 6_1_TAG_pre_drt.odb and go to step 3's
 #                           detailed routing
+#   REPAIR_ECO_TAG          name of the round in its files (default rep):
+#                           6_1_TAG_pre_drt.odb, 6_1_TAG_routed.spef,
+#                           6_1_TAG_drc.rpt
+#   REPAIR_ECO_ELECTRICAL   repair_design (default) or resize: mend slew and
+#                           capacitance misses by sizing the driving cells
+#                           up, without new cells (see resize_electrical)
+#   REPAIR_ECO_SETUP_ARGS   more options of repair_timing -setup
+#   REPAIR_ECO_DONT_USE     1: set_dont_use DONT_USE_CELLS before the repairs
 #   NUM_CORES               threads
+#
+# The third round (REPAIR_ECO_TAG=rep3, REPAIR_ECO_ELECTRICAL=resize) reads
+# the second round's extraction. The second round's repair_design had again
+# put HB1xp67 buffers on new nets that had no parasitics in its session, and
+# the routed extraction then showed them 192.6 ps slow and over the slew and
+# capacitance limits (runs/top_repair_eco.rst 4 and 5). The third round
+# therefore adds no cell for slew, capacitance or setup: it sizes drivers up
+# on nets whose parasitics are all extracted, and buffer removal is left
+# out (a merged net would have none either). Only hold repair adds cells,
+# next to the endpoints they delay.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+set tag rep
+if {[env_var_exists_and_non_empty REPAIR_ECO_TAG]} {
+  set tag $::env(REPAIR_ECO_TAG)
+}
 set resume [env_var_equals REPAIR_ECO_RESUME 1]
 if {$resume} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_1_rep_pre_drt.odb
+  log_cmd read_db $::env(RESULTS_DIR)/6_1_${tag}_pre_drt.odb
 } else {
   log_cmd read_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
@@ -72,10 +94,144 @@ proc signal_net {net} {
   return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
 
+# Pins over their slew or capacitance limit at any corner, read from the
+# timer's violator report. A line that is neither a heading nor a violator
+# is reported as a warning, and the pins read so far are used.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {{max slew} {max capacitance}} || [string match {Pin *} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+      dict set pins $pin 1
+      continue
+    }
+    utl::warn FLW 970 "repair_eco: line of the violator report not read: $line"
+  }
+  return [dict keys $pins]
+}
+
+# Drive strength from an ASAP7 cell name (xp33 0.33, x1p5 1.5, x12f 12)
+proc cell_drive {name} {
+  if {![regexp {^(.*?)x(p?)([0-9]+)(?:p([0-9]+))?(f?)_ASAP7_75t_(SL|L|R)$} $name -> base frac int dec f vt]} {
+    return ""
+  }
+  if {$frac eq "p"} {
+    set drive [expr {double("0.$int")}]
+  } elseif {$dec ne ""} {
+    set drive [expr {double("$int.$dec")}]
+  } else {
+    set drive [expr {double($int)}]
+  }
+  return [list $base $drive $f $vt]
+}
+
+# A cell that DONT_USE_CELLS names (the Liberty dont_use property does not
+# show set_dont_use, so the names are matched here)
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next stronger usable cell of the same function and threshold: for a
+# buffer (BUF or the HB hold buffers) the next BUF, for any other cell the
+# next drive of its own family. "" when there is none.
+proc stronger_cell {cell_name} {
+  set parsed [cell_drive $cell_name]
+  if {$parsed eq ""} {
+    return ""
+  }
+  lassign $parsed base drive f vt
+  if {[regexp {^(BUF|HB[0-9])$} $base]} {
+    set family BUF
+    if {$base ne "BUF"} {
+      set drive 0
+    }
+  } else {
+    set family $base
+  }
+  set best ""
+  set best_drive 0
+  foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $candidate]
+    set c [cell_drive $name]
+    if {$c eq "" || [lindex $c 0] ne $family || [get_property $candidate dont_use] || [dont_use_cell $name]} {
+      continue
+    }
+    set d [lindex $c 1]
+    if {$d > $drive && ($best eq "" || $d < $best_drive)} {
+      set best $name
+      set best_drive $d
+    }
+  }
+  return $best
+}
+
+# Slew and capacitance misses mended by sizing the driving cell up one step
+# a pass, on the nets' extracted parasitics, for up to 8 passes.
+proc resize_electrical {} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set pins [electrical_violators]
+    utl::info FLW 971 "repair_eco: resize pass $pass, [llength $pins] pins over a slew or capacitance limit"
+    if {[llength $pins] == 0} {
+      return
+    }
+    set drivers {}
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        utl::warn FLW 972 "repair_eco: pin $name of the violator report not found"
+        continue
+      }
+      set net [$pin net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach p [get_pins -quiet -of_objects $net] {
+        if {[get_property $p direction] eq "output"} {
+          dict set drivers [get_full_name [$p instance]] 1
+        }
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::find_instance $name]
+      set cell [get_name [$inst liberty_cell]]
+      set next [stronger_cell $cell]
+      if {$next eq ""} {
+        utl::warn FLW 973 "repair_eco: no stronger cell for $name ($cell)"
+        continue
+      }
+      replace_cell $inst $next
+      utl::info FLW 974 "repair_eco: resized $name $cell -> $next"
+      incr resized
+    }
+    if {$resized == 0} {
+      return
+    }
+  }
+}
+
 if {!$resume} {
   # --------------------------------------------------------------------------
   # 1. Timing
   # --------------------------------------------------------------------------
+  # The second round ran without the flow's dont-use list, and its
+  # repair_design chose HB1xp67 buffers, which that list bars (*xp*); a
+  # later round sets it (REPAIR_ECO_DONT_USE=1).
+  if {[env_var_equals REPAIR_ECO_DONT_USE 1]} {
+    log_cmd set_dont_use $::env(DONT_USE_CELLS)
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set ::clock_tree_built 1
   source $::env(REPAIR_ECO_SDC)
@@ -96,10 +252,18 @@ if {!$resume} {
   }
 
   log_cmd global_route -start_incremental
-  log_cmd repair_design
+  if {[env_var_equals REPAIR_ECO_ELECTRICAL resize]} {
+    resize_electrical
+  } else {
+    log_cmd repair_design
+  }
   report_corners design
   # Times are in the SDC's unit, ps
-  log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning
+  set setup_args {}
+  if {[env_var_exists_and_non_empty REPAIR_ECO_SETUP_ARGS]} {
+    set setup_args $::env(REPAIR_ECO_SETUP_ARGS)
+  }
+  log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning {*}$setup_args
   report_corners setup
   log_cmd repair_timing -hold -hold_margin $::env(REPAIR_ECO_HOLD_MARGIN) -max_buffer_percent 2
   report_corners hold
@@ -169,7 +333,7 @@ if {!$resume} {
   }
   utl::info FLW 965 "repair_eco: wires of $destroyed nets destroyed for routing again"
   log_cmd global_route -end_incremental
-  log_cmd write_db $::env(RESULTS_DIR)/6_1_rep_pre_drt.odb
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_${tag}_pre_drt.odb
 }
 
 # Nets of the pins that an earlier detailed route stopped on (DRT-1231)
@@ -230,7 +394,7 @@ if {$reroute_pins ne ""} {
 }
 utl::info FLW 969 "repair_eco: $pin_nets more nets' wires destroyed on register pins {$reroute_pins}"
 
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_1_rep_drc.rpt \
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_1_${tag}_drc.rpt \
   -droute_end_iter $::env(REPAIR_ECO_DRT_ITERS) -verbose 1
 
 # --------------------------------------------------------------------------
@@ -247,8 +411,8 @@ set ::clock_tree_built 1
 source $::env(REPAIR_ECO_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_rep_routed.spef
+write_spef $::env(RESULTS_DIR)/6_1_${tag}_routed.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_rep_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_${tag}_routed.spef
 }
 report_corners routed
