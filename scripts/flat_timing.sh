@@ -232,6 +232,12 @@ judge_session() {
   [[ $(value "$log" unclocked_registers) == 0 ]] || problems+=("$mode $corner: unclocked registers")
   [[ $(value "$log" loops) == 0 ]] || problems+=("$mode $corner: combinational loops")
 
+  # On a built tree the port budgets must name their reference registers,
+  # which flat_timing.tcl keeps among the top's own (see there).
+  if [[ $tree == 1 ]] && ! grep -q '^REFERENCE ' "$log"; then
+    problems+=("$mode $corner: no port budget reference was reported")
+  fi
+
   unannotated=$(value "$log" unannotated_nets)
   [[ ${unannotated:-x} =~ ^[0-9]+$ ]] || problems+=("$mode $corner: parasitic annotation was not read")
   [[ ${unannotated:-0} -le $unannotated_allowed ]] \

@@ -46,8 +46,70 @@ foreach name $instances {
 # The top's SDC propagates the clocks only on a built tree.
 set ::clock_tree_built $::env(FLAT_TREE)
 
+# Port budgets. The top's SDC sets them against the register nearest the
+# mean clock arrival of the top's layout (at_mean_arrival, from signoff's
+# sdc.tcl). On the top's layout each partition is a hardened block whose
+# registers are not the top's. Read flat, the partitions' 34,556 registers
+# move that mean by about 140 ps at SS and put the reference pin inside a
+# partition, so that the ports are timed against another interface than
+# the top's: this script read hold -27.3 ps at SS on m_axis_tlast that way
+# (runs/top_repair_eco.rst 5). While the SDC is read, the registers of the
+# partition instances are therefore left out of the mean, and the
+# reference pins chosen are printed (REFERENCE lines).
+proc in_partition {pin_name} {
+  foreach name $::instances {
+    if {[string first "$name/" $pin_name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc top_latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+    dict for {pin corners} $pins {
+      if {![in_partition [get_full_name $pin]]} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+
+rename ::source ::flat_builtin_source
+proc ::source {args} {
+  set code [catch {uplevel 1 [list ::flat_builtin_source {*}$args]} result options]
+  if {$code == 0 && [file tail [lindex $args end]] eq "sdc.tcl"
+      && [info commands ::clock_arrival::latencies] ne ""
+      && [info commands ::clock_arrival::latencies_flat] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+    interp alias {} ::clock_arrival::latencies {} ::top_latencies
+    puts "PORT BUDGETS: registers of $::instances left out of the mean clock arrival"
+  }
+  return -options $options $result
+}
+
 puts "SDC BEGIN $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)
+
+rename ::source {}
+rename ::flat_builtin_source ::source
+if {[info commands ::clock_arrival::latencies_flat] eq ""} {
+  if {$::clock_tree_built} {
+    error "the SDC did not source signoff's sdc.tcl, so its port budgets were not read as on the top's layout"
+  }
+} else {
+  interp alias {} ::clock_arrival::latencies {}
+  rename ::clock_arrival::latencies_flat ::clock_arrival::latencies
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin_name [lindex [split $key ,] 1]
+  if {[in_partition $pin_name]} {
+    error "port budgets of [lindex [split $key ,] 0] refer to $pin_name inside a partition"
+  }
+  puts "REFERENCE $key"
+}
 
 # The top's SDC sees the banks only inside the partitions, where the
 # partition's own SDC derates their typical-only view by 10%. The flat run
