@@ -58,12 +58,14 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(s
 
 # One session for each corner: with several loaded, write_timing_model gives
 # the fast view the slow clock-to-output and hides hold misses at the top.
+# The typical view reads the macros' and the partition's typical views
+# (ADDITIONAL_LIBS holds the partition's slow one).
 .PHONY: $(LEVELS:%=abstract-%)
 $(LEVELS:%=abstract-%): abstract-%: finish-%
 	$(call orfs,$*) do-generate_abstract CORNERS=slow
 	$(call orfs,$*) do-generate_abstract CORNERS=fast
 	$(call orfs,$*) do-generate_abstract CORNERS=typ \
-	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(BLOCK_TYP_LIBS)'
 
 .PHONY: abstract-placed-dpr_partition
 abstract-placed-dpr_partition: place-dpr_partition

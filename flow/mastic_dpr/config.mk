@@ -28,6 +28,9 @@ endif
 BLOCK_LEFS              = $(PARTITION_RESULTS)/dpr_partition.lef
 BLOCK_SLOW_LIBS         = $(PARTITION_LIB_DIR)/dpr_partition_slow.lib
 BLOCK_FAST_LIBS         = $(PARTITION_LIB_DIR)/dpr_partition_fast.lib
+# The typical view serves only the top's own typical timing view (make
+# abstract-mastic_dpr); the flow itself runs the slow and fast corners.
+BLOCK_TYP_LIBS          = $(PARTITION_LIB_DIR)/dpr_partition_typ.lib
 
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
