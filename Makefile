@@ -134,7 +134,7 @@ timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 repair_eco_done := $(call results,mastic_dpr)/6_1_repair_eco.done
 repair3_eco_done := $(call results,mastic_dpr)/6_1_repair3_eco.done
 REPAIR_ECO_CORES ?= 6
-REPAIR3_ECO_CORES ?= 8
+REPAIR3_ECO_CORES ?= 10
 ROUTE_ECO_CORES ?= 8
 # The route mode's detailed routing of the whole top: 14 threads and
 # iterations 0 to 7 (2 h 42 min in runs/top_route_eco.rst). The last of
@@ -188,8 +188,11 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 # Third repair round on the second round's extraction: slew and capacitance
 # mended by sizing drivers up, setup by sizing and threshold swaps, no new
 # cell but hold buffers (REPAIR_ECO_ELECTRICAL=resize); every touched net
-# routed again, up to 15 detailed-routing iterations so that the router also
-# works on the markers that the second round left. Then a third
+# and, as in the second round, every scan-enable net routed again (without
+# them the first try stopped at the start of iteration 1 with DRT-1231 on a
+# scan-enable pin of an untouched register, g_buffer[0]'s write_data_q[10]);
+# up to 15 detailed-routing iterations, so that the router also works on the
+# markers that the second round left. Then a third
 # threshold-swap round on its extraction, the final report and the GDS
 # (flow/mastic_dpr/gds_cells.py draws the partition in the streamed GDS as
 # in its own GDS, since the flow's merge adds the shapes of like-named cells
@@ -202,7 +205,7 @@ $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mast
 	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
 	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 5' \
 	  REPAIR_ECO_DONT_USE=1 \
-	  REPAIR_ECO_DRT_ITERS=15 REPAIR_ECO_REROUTE_PINS=
+	  REPAIR_ECO_DRT_ITERS=15 REPAIR_ECO_REROUTE_PINS=SE
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_timing_eco_3 \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
