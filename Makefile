@@ -134,7 +134,7 @@ timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 repair_eco_done := $(call results,mastic_dpr)/6_1_repair_eco.done
 repair3_eco_done := $(call results,mastic_dpr)/6_1_repair3_eco.done
 REPAIR_ECO_CORES ?= 6
-REPAIR3_ECO_CORES ?= 10
+REPAIR3_ECO_CORES ?= 12
 ROUTE_ECO_CORES ?= 8
 # The route mode's detailed routing of the whole top: 14 threads and
 # iterations 0 to 7 (2 h 42 min in runs/top_route_eco.rst). The last of
@@ -144,7 +144,7 @@ ROUTE_ROUTE_CORES ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(repair3_eco_done)
+	$(MAKE) --no-print-directory $(repair_eco_done)
 
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
@@ -171,9 +171,12 @@ $(timing_eco_done): $(route_eco_done) flow/common/timing_eco.tcl
 
 # Second repair round on the routed extraction (flow/mastic_dpr/repair_eco.tcl:
 # repair_design, sizing, threshold swaps and hold buffers, only the touched
-# nets routed again), then a second threshold-swap round on its extraction.
+# and scan-enable nets routed again), then a second threshold-swap round on
+# its extraction, the final report and the GDS (flow/mastic_dpr/gds_cells.py
+# draws the partition in the streamed GDS as in its own GDS, since the
+# flow's merge adds the shapes of like-named cells together).
 $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
-                    flow/common/timing_eco.tcl
+                    flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
 	flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
 	  NUM_CORES=$(REPAIR_ECO_CORES) \
 	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco_routed.spef \
@@ -183,20 +186,27 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	  RUN_LOG_NAME_STEM=6_1_timing_eco_2 \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
 	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Third repair round on the second round's extraction: slew and capacitance
-# mended by sizing drivers up, setup by sizing and threshold swaps, no new
-# cell but hold buffers (REPAIR_ECO_ELECTRICAL=resize); every touched net
-# and, as in the second round, every scan-enable net routed again (without
-# them the first try stopped at the start of iteration 1 with DRT-1231 on a
-# scan-enable pin of an untouched register, g_buffer[0]'s write_data_q[10]);
-# up to 15 detailed-routing iterations, so that the router also works on the
-# markers that the second round left. Then a third
-# threshold-swap round on its extraction, the final report and the GDS
-# (flow/mastic_dpr/gds_cells.py draws the partition in the streamed GDS as
-# in its own GDS, since the flow's merge adds the shapes of like-named cells
-# together).
+# Third repair round (make eco3-mastic_dpr; not part of make signoff until
+# it has run to its end, runs/top_repair3_eco.rst): it reads the second
+# round's extraction and mends slew and capacitance by sizing drivers up,
+# setup by sizing and threshold swaps, with no new cell but hold buffers
+# (REPAIR_ECO_ELECTRICAL=resize) and the flow's dont-use list set; every
+# touched net and every net on a register's scan-enable or scan-in pin is
+# routed again (with only the touched nets, and then with the scan-enable
+# nets too, its detailed route stopped with DRT-1231 on a scan-enable and
+# then a scan-in pin of untouched registers); up to 15 routing iterations,
+# so that the router also works on the markers that the second round left.
+# Then a third threshold-swap round, the final report and the GDS.
+.PHONY: eco3-mastic_dpr
+eco3-mastic_dpr:
+	$(MAKE) --no-print-directory $(repair3_eco_done)
+
 $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
                      flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
 	REPAIR_ECO_TAG=rep3 flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
@@ -205,7 +215,7 @@ $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mast
 	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
 	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 5' \
 	  REPAIR_ECO_DONT_USE=1 \
-	  REPAIR_ECO_DRT_ITERS=15 REPAIR_ECO_REROUTE_PINS=SE
+	  REPAIR_ECO_DRT_ITERS=15 'REPAIR_ECO_REROUTE_PINS=SE SI'
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_timing_eco_3 \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
