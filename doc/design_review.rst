@@ -322,7 +322,14 @@ at the top                                 after its ECO stage
                                            round (section 5 there):
                                            setup -150.5 ps at SS, hold
                                            -1.3 ps at FF, clocks, lvs
-                                           and grid pass
+                                           and grid pass. Whole run on
+                                           that database
+                                           (``runs/top_repair3_eco.rst``
+                                           2): 22 checks pass, drc
+                                           among them; slack,
+                                           electrical, routing (23 M3
+                                           faults), ir and the tool
+                                           rows open
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in

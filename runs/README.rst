@@ -67,8 +67,11 @@ top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5    
                          whole reroute,                                    (M3)
                          whole signoff
 top_repair_eco           ECO (repair),  -150.5   -0.40     -1.3   --       23    54.0   --
-                         kept wires,                                       (DRT)
-                         partial
+                         kept wires,                                       (M3)
+                         whole signoff
+top_repair3_eco          ECO (repair),  +8.7     --        +5.1   --       --    --     --
+                         routing
+                         stopped
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -135,11 +138,16 @@ Records:
 - ``top_repair_eco.rst`` covers the top's first whole ``signoff`` run on a
   database that keeps the router's patches (the route-mode database), the
   trace of the top's drop and its maps at 1.25 times peak, and the repair
-  round on the routed extraction (``top_repair_eco``: slack and hold from
-  a partial ``signoff`` run, DRC from the router's own count).
+  round on the routed extraction (``top_repair_eco``).
+- ``top_repair3_eco.rst`` covers the repair round's whole ``signoff`` run
+  (the ``top_repair_eco`` row's figures: slack at SS for setup, FF for
+  hold, the routing check's count), the flat timing script's port-budget
+  reference, and the third repair round, whose detailed route stopped
+  twice with DRT-1231 (``top_repair3_eco``: slack and hold are the ECO
+  session's figures before detailed routing, not signoff figures).
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``top_repair_eco.rst`` 2), for the sign-off command's record check.
+--record`` wrote them (the top's from ``top_repair3_eco.rst`` 2), for the sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and
