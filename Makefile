@@ -193,7 +193,8 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	touch $@
 
 # Third repair round (make eco3-mastic_dpr; not part of make signoff until
-# it has run to its end, runs/top_repair3_eco.rst): it reads the second
+# its database has been reported and judged, runs/top_repair3_eco.rst): it
+# reads the second
 # round's extraction and mends slew and capacitance by sizing drivers up,
 # setup by sizing and threshold swaps, with no new cell but hold buffers
 # (REPAIR_ECO_ELECTRICAL=resize) and the flow's dont-use list set; every

@@ -69,9 +69,9 @@ top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5    
 top_repair_eco           ECO (repair),  -150.5   -0.40     -1.3   --       23    54.0   --
                          kept wires,                                       (M3)
                          whole signoff
-top_repair3_eco          ECO (repair),  +8.7     --        +5.1   --       --    --     --
-                         routing
-                         stopped
+top_repair3_eco          ECO (repair),  -2.1     --        +1.6   --       2     --     --
+                         routed, no                                        (DRT)
+                         report
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -143,8 +143,9 @@ Records:
   (the ``top_repair_eco`` row's figures: slack at SS for setup, FF for
   hold, the routing check's count), the flat timing script's port-budget
   reference, and the third repair round, whose detailed route stopped
-  twice with DRT-1231 (``top_repair3_eco``: slack and hold are the ECO
-  session's figures before detailed routing, not signoff figures).
+  twice with DRT-1231 and ran to its end at the third start
+  (``top_repair3_eco``: slack and hold are the ECO session's figures on
+  its own extraction, not signoff figures).
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``top_repair3_eco.rst`` 2), for the sign-off command's record check.

@@ -227,9 +227,31 @@ not touched, in a detailed route that kept the other wires. The cause inside the
 The round was started a third time from ``6_1_rep3_pre_drt.odb`` with
 ``REPAIR_ECO_REROUTE_PINS="SE SI"`` (9,097 nets lose their wires) at 12
 threads; this is the rule that ``make eco3-mastic_dpr`` runs.
-Iteration 0 took 35 min and left 10,797 violations (more than the second
-start's 6,128, with 9,097 nets routed from their guides); when this
-record was written the router was in iteration 1.
+No DRT-1231 came. Iteration 0 took 35 min (10,797 violations, more than
+the second start's 6,128, with 9,097 nets routed from their guides),
+iterations 1 to 3 took 35, 16 and 14 min (1,272, 1,002 and 85), and the
+first "stubborn tiles" iteration 28 min, in which the router peaked at
+39.3 GB; detailed routing ended after its 15 iterations in 2 h 19 min
+with 2 M3 metal-spacing violations (the second round had left 23). The
+stage then filled, wrote ``6_1_fill.odb`` and extracted it to
+``6_1_rep3_routed.spef``; on that extraction, all corners in the ECO
+session, it read:
+
+=================== =========== =========== =========== ===========
+Point               SS setup    SS hold     FF setup    FF hold
+=================== =========== =========== =========== ===========
+read (second        -150.46 ps  +31.89 ps   +272.19 ps  -6.18 ps
+round's SPEF)
+after the repairs   +8.74 ps    +31.89 ps   +272.19 ps  +5.12 ps
+routed              -2.11 ps    +32.55 ps   +272.39 ps  +1.61 ps
+=================== =========== =========== =========== ===========
+
+These are the ECO session's figures, not signoff's. The rest of the
+rule (the third threshold-swap round, the final report, the GDS) and any
+``signoff`` run on this database did not fit in this pass: ``build/``
+now holds the third round's ``6_1_fill.odb`` and extraction beside the
+second round's ``6_final`` files, which all figures of sections 2, 3 and
+5 come from.
 
 Since the round has not run to its end, ``make signoff`` still builds the
 second round's database (its rule has its final report and GDS again), and
@@ -255,10 +277,11 @@ who drives the inputs otherwise must allow for that.
 =========================
 
 - Setup -150.5 ps at SS, hold -1.3 ps at FF, slew on 31 pins and
-  capacitance on 4 on the database that ``make signoff`` builds, until
-  the third round has been routed to its end.
-- 23 M3 router faults on that database; the third round's detailed route
-  works on them too (up to 15 iterations).
+  capacitance on 4 on the database that ``make signoff`` builds. The
+  third round's routed database reads -2.11 ps and +1.61 ps in its ECO
+  session; its threshold round, final report, GDS and ``signoff`` run
+  are still to come.
+- 23 M3 router faults on the second round's database, 2 on the third's.
 - The top's drop (section 2), and the west row pieces beside
   ``g_buffer[2]``, which need a new placement.
 - Flat hold -6.2 ps at FF on the partitions' input registers (section 3).
