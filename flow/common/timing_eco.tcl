@@ -23,6 +23,14 @@
 #
 # Where setup or hold is still negative at the end, the database is written
 # all the same and the miss is printed as a MISS line; sign-off judges it.
+#
+# Until the third repair round, the setup rounds compared the total negative
+# slack in seconds (sta::total_negative_slack_cmd) against a 1e-3 step and
+# took a more negative total for better, so no setup swap was ever kept
+# (every setup round of the earlier top rounds logged 0 swaps; the round
+# record runs/top_repair3_eco.rst 7 gives the figures). The totals are now
+# read in ps through total_negative_slack, and a swap is kept when the total
+# rises toward zero.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -150,15 +158,17 @@ for {set round 1} {$round <= 12} {incr round} {
       if {$faster eq ""} {
         continue
       }
-      set tns_before  [sta::total_negative_slack_cmd max]
+      set tns_before  [total_negative_slack -max]
       set wns_before  [sta::worst_slack -max]
       set hold_before [sta::worst_slack -min]
       replace_cell $inst $faster
-      set tns_after  [sta::total_negative_slack_cmd max]
+      set tns_after  [total_negative_slack -max]
       set wns_after  [sta::worst_slack -max]
       set hold_after [sta::worst_slack -min]
-      set better [expr {$tns_after < $tns_before - 1e-3
-                        || ($tns_after <= $tns_before && $wns_after > $wns_before + 1e-3)}]
+      # All four in the user's time unit (ps); the total negative slack is
+      # zero or negative, so a swap is better when it rises toward zero.
+      set better [expr {$tns_after > $tns_before + 1e-3
+                        || ($tns_after >= $tns_before && $wns_after > $wns_before + 1e-3)}]
       set hold_ok [expr {$hold_after >= min(0.0, $hold_before)}]
       if {!$better || !$hold_ok} {
         replace_cell $inst [get_name $cell]
