@@ -142,9 +142,11 @@ ROUTE_ECO_CORES ?= 8
 # (46 GB at 8 threads in the first pass): run nothing beside it.
 ROUTE_ROUTE_CORES ?= 14
 
+# The top's database is the third repair round's (runs/top_repair3_eco.rst
+# 7), which every later target reads.
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(repair_eco_done)
+	$(MAKE) --no-print-directory $(repair3_eco_done)
 
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
@@ -192,11 +194,11 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Third repair round (make eco3-mastic_dpr; not part of make signoff until
-# its database has been reported and judged, runs/top_repair3_eco.rst): it
-# reads the second
-# round's extraction and mends slew and capacitance by sizing drivers up,
-# setup by sizing and threshold swaps, with no new cell but hold buffers
+# Third repair round (make eco3-mastic_dpr, and part of make eco-mastic_dpr
+# and so of make signoff since its database was reported and judged,
+# runs/top_repair3_eco.rst 7): it reads the second round's extraction and
+# mends slew and capacitance by sizing drivers up, setup by sizing and
+# threshold swaps, with no new cell but hold buffers
 # (REPAIR_ECO_ELECTRICAL=resize) and the flow's dont-use list set; every
 # touched net and every net on a register's scan-enable or scan-in pin is
 # routed again (with only the touched nets, and then with the scan-enable

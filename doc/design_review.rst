@@ -329,18 +329,33 @@ at the top                                 after its ECO stage
                                            among them; slack,
                                            electrical, routing (23 M3
                                            faults), ir and the tool
+                                           rows open. Whole run on the
+                                           third repair round's
+                                           database (section 7 there):
+                                           setup and hold met at every
+                                           corner; electrical (20 pins
+                                           at FF), routing (2 M3
+                                           faults), ir and the tool
                                            rows open
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in
                                            ``scripts/flat_timing.sh`` on
                                            the ECO database
-                                           (``runs/top_eco.rst``)
+                                           (``runs/top_eco.rst``); -3.7
+                                           and -6.5 ps on the third
+                                           repair round's
+                                           (``runs/top_repair3_eco.rst``
+                                           8)
 Scan shift, four-state and latency scripts pass on both levels' final
                                            netlists (``runs/top_eco.rst``,
                                            and again on the route-mode
                                            database,
-                                           ``runs/top_route_eco.rst``)
+                                           ``runs/top_route_eco.rst``,
+                                           and on the third repair
+                                           round's,
+                                           ``runs/top_repair3_eco.rst``
+                                           8)
 Utilization script (R18)                   run on both final databases:
                                            partition 48.3% (fails its
                                            53%), top 53.9%

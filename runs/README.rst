@@ -69,9 +69,10 @@ top_route_eco_all        ECO (route),   -367.5   -0.70     -1.6   --       5    
 top_repair_eco           ECO (repair),  -150.5   -0.40     -1.3   --       23    54.0   --
                          kept wires,                                       (M3)
                          whole signoff
-top_repair3_eco          ECO (repair),  -2.1     --        +1.6   --       2     --     --
-                         routed, no                                        (DRT)
-                         report
+top_repair3_eco          ECO (repair),  +0.4     0         +1.6   --       2     54.0   --
+                         scan nets                                         (M3)
+                         routed again,
+                         whole signoff
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -142,16 +143,19 @@ Records:
 - ``top_repair3_eco.rst`` covers the repair round's whole ``signoff`` run
   (the ``top_repair_eco`` row's figures: slack at SS for setup, FF for
   hold, the routing check's count), the flat timing script's port-budget
-  reference, and the third repair round, whose detailed route stopped
-  twice with DRT-1231 and ran to its end at the third start
-  (``top_repair3_eco``: slack and hold are the ECO session's figures on
-  its own extraction, not signoff figures).
+  reference, the third repair round, whose detailed route stopped twice
+  with DRT-1231 and ran to its end at the third start, the fault in the
+  threshold rounds' setup swaps, and the third round's whole ``signoff``
+  run and own checks (the ``top_repair3_eco`` row: slack at SS for setup,
+  FF for hold, the routing check's count).
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``top_repair3_eco.rst`` 2), for the sign-off command's record check.
+--record`` wrote them (the top's from ``top_repair3_eco.rst`` 7), for the sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and
-``mastic_dpr_eco.png`` drawn by ``flow/common/gds_image.py`` from the top's
-final GDS (M2 to M7; the four partitions along the south edge, the
-ingress macros at the west end of the strip).
+``mastic_dpr_repair3_eco.png`` drawn by ``flow/common/gds_image.py`` from the
+top's final GDS of the third repair round (M2 to M7; the four partitions
+along the south edge, the ingress macros at the west end of the strip);
+``mastic_dpr_eco.png`` and the other ``mastic_dpr_*_eco.png`` come from
+the earlier ECO stages' GDS.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_repair3_eco.rst : whole signoff run of the second repair round's
-..                       database and the third repair round
+.. top_repair3_eco.rst : whole signoff runs of the second and third repair
+..                       rounds' databases
 .. ===========================================================================
 
 =========================================================================
-Run record: the second repair round's whole run and the third round
+Run record: the second and third repair rounds and their whole runs
 =========================================================================
 
 1. Run
@@ -14,7 +14,9 @@ This record continues ``top_repair_eco.rst`` on the same machine and
 build, with ``signoff 1.6d``. Its first input is the database that the
 second repair round of commit c6b6eac made (``repair_eco.tcl`` with tag
 ``rep``, the second threshold round, final report and GDS), which
-``build/`` held at commit 6d477b0.
+``build/`` held at commit 6d477b0. Sections 6 to 8 read the third round's
+database, whose threshold round, report and GDS were made at commit
+4af7eaf.
 
 2. Whole signoff run on the second round's database
 ===================================================
@@ -273,17 +275,227 @@ The views are written from the flow SDC, which sets a driving cell on the
 inputs (``BUFx4``), so their input arcs include that cell's delay; a user
 who drives the inputs otherwise must allow for that.
 
-6. Open after this record
+6. The third round to its end
+=============================
+
+The rest of the round's rule ran by hand on the routed database of
+section 4.4, in the rule's order and with its settings: the third
+threshold-swap round (``flow/common/timing_eco.tcl`` on
+``6_1_rep3_routed.spef``, about 2 min), the final report and GDS
+(``do-6_report do-gds``, about 5 min) and ``gds_cells.py`` (208 cells
+drawn twice set right, as in the second round); ``6_1_repair3_eco.done``
+was then touched, so that ``make`` takes the round as built.
+
+6.1 The threshold round kept no setup swap
+------------------------------------------
+
+Its first run read -4.40 ps setup at SS on 7 endpoints (the ingress
+registers ``u_ingress/write_data[226]`` to ``[230]``, behind the hold
+buffers of the repair rounds, ``u_egress.hop1_valid[3]`` and one queue
+register) and +1.61 ps hold at FF, and swapped nothing. The ECO session
+had read -2.11 ps at SS on the same extraction (section 4.4), in the
+session that had just extracted it; the cause of the 2.3 ps difference was
+not traced. The threshold round reads the written database and the SPEF
+alone, as ``signoff`` does.
+
+A probe session on the same database (not committed) tried each cell of
+the worst path (``s_axis_tdata[228]`` to ``u_ingress/write_data[228]``)
+one faster threshold up: each swap raised the total negative slack from
+-16.65 ps to about -12.3 ps and left the worst hold where it was, while
+that endpoint's own hold at FF read +21.3 ps. The swaps were refused by
+the script itself: it read the total negative slack with
+``sta::total_negative_slack_cmd``, which returns seconds, compared it
+against a step of 1e-3 and took a more negative total for better, so no
+setup swap could ever be kept. Every setup round of the earlier top
+rounds had logged 0 swaps (5, 4 and 7 endpoints in the route-mode,
+second and third rounds); their hold rounds, which compare ps, were not
+affected. Commit 4af7eaf reads the totals in ps through
+``total_negative_slack`` and keeps a swap when the total rises toward
+zero.
+
+The round then ran again on the same input (``6_1_fill.odb`` as the
+detailed route wrote it) and swapped 7 cells, five ``BUFx2`` hold buffers
+from RVT to LVT and two ``BUFx3`` placement buffers from LVT to SLVT:
+setup +0.36 ps at SS, hold +1.61 ps at FF in its session
+(``top_repair3_eco/timing_eco_3.txt``). The final report and the GDS
+were made again after it.
+
+6.2 The router's two markers
+----------------------------
+
+Both markers that the detailed route left (``6_1_rep3_drc.rpt``) are
+line-end spacing on M3 between a signal wire and the M3 pad of a VSS via
+stack from the M2 rail to an M7 strap: ``net11041`` ends 14 nm above the
+pad at (38.35 to 38.87, 206.80 to 206.84) um under the M7 strap at x =
+38.34 um, and ``net10980`` at (265.15 to 265.67, 204.64 to 204.68) um
+under the strap at x = 265.14 um (read from the database with an
+OpenROAD Python session, not committed). Each such stack puts a 0.52 um
+pad on M3 and M4 across the signal tracks at every rail under each M7
+strap; the router left both after 15 iterations, as the second round had
+left 22 of the same kind. Routing these two nets again alone would need a
+detailed route on the whole top (35 min an iteration at 12 threads, and
+every such route that kept the other wires has stopped with DRT-1231
+unless all scan nets were routed again); it was not tried in this pass.
+
+7. Whole signoff run on the third round's database
+==================================================
+
+``signoff run signoff/mastic_dpr.toml -j8 --record`` read the third
+round's database, final netlist and GDS after its abstracts had been
+written (console output ``top_repair3_eco/mastic_dpr_signoff_rep3.txt``;
+1 h 37 min at 8 jobs beside the own checks of section 8). Its verdict was
+SIGNOFF FAIL with 22 checks passed, and the one failed item was
+``pending/*`` of the slack check: "nothing fails under the pending row
+mastic_dpr:slack: remove the row". Every setup, hold, output, pulse-width
+and period item passed in both modes at every corner. The row was removed
+from ``signoff/pending``; ``signoff run --only slack`` after that read
+the slack check again (section 7.1). Every other check is as the pending
+rows now give it:
+
+============ ======== ========================================================
+Check        Verdict  Figures
+============ ======== ========================================================
+lock, size,  pass     every item
+structure,
+design,
+crossings,
+placement,
+grid, bench,
+parasitics,
+corners,
+coverage,
+macros,
+gatesim,
+power,
+exceptions,
+clocks,
+constrained,
+sdc,
+mutants,
+lvs, goals
+drc          pass     its items pass on the 608 windows that the deck ran (of
+                      3,040); 418,429 markers lie in the 17 rules that stock
+                      blocks break too and are not judged
+slack        pass     setup +0.36 ps at SS (``s_axis_tdata[231]`` to
+             (stale   ``u_ingress/write_data[231]``), +197.2 ps at TT, +304.0
+             row)     ps at FF; hold +32.6 ps at SS, +18.5 ps at TT, +1.6 ps
+                      at FF (``u_distribution/rec_data[82]`` to
+                      ``u_part1/rec_data[18]``); output setup and hold,
+                      pulse width and period pass
+electrical   open     slew over 0.32 ns on 20 pins at FF in both modes, none
+                      at SS or TT; no capacitance miss (section 7.2)
+routing      open     2 M3 metal-spacing faults, ``VSS`` against ``net10980``
+                      at (265.293, 204.684) um and ``net11041`` at (38.601,
+                      206.844) um (section 6.2); opens, shorts and
+                      ``inside`` pass
+ir           open     3.16% on VDD, 2.76% on VSS against 1.8%, at the load
+                      point of ``u_part2``, as on the earlier databases
+equiv, rtl   open     the 32 partition ``scan_in`` pins (``tool:`` rows)
+levels       open     the partition's own run is OPEN (size, rtl)
+============ ======== ========================================================
+
+Power over the scatter window was 220.88 mW (200.1 mW of macros); mutants
+left the survivors 28 and 95 argued in ``first_pass.rst``. The run wrote
+its figures to ``runs/signoff.csv`` (setup +0.000356 ns, hold +0.001607
+ns, 6,372.8 um2 of top cells, 499,667 um of wire).
+``scripts/ir_maps.py`` on this run and the partition's whole run read
+3.950% on VDD and 3.453% on VSS at 1.25 times the scatter window's
+power, 4.62% and 4.08% with the partition's share, against 3%: the same
+as on the earlier databases (maps in ``top_repair3_eco/ir_maps/``).
+
+.. image:: top_repair3_eco/ir_maps/mastic_dpr_VDD.png
+   :width: 700
+   :alt: the top's VDD drop at 1.25 times peak power on the third round's database
+
+7.1 The slack check without the stale row
+-----------------------------------------
+
+With the row removed, ``signoff run signoff/mastic_dpr.toml --only slack
+-j4`` (its own ``--out``) read the same database again: slack PASS, 36 of
+36 items, setup +0.000356 ns and hold +0.001607 ns, SIGNOFF PARTIAL as a
+run of one check must be (``top_repair3_eco/mastic_dpr_signoff_slack_rep3.txt``).
+With the pending list as it now stands, the whole run's other checks are
+open or passed, so its verdict would be OPEN; a whole run with this list
+has not been made.
+
+7.2 Slew at FF
+--------------
+
+All 20 pins over the slew limit are loads of one net,
+``g_lane[2].u_queue/net8524`` (66 loads, 73 to 81 fF at FF, 17.6 fF of
+wire), worst ``g_lane[2].u_queue/_4696_/B1`` at 0.340 ns. Its driver
+``place8533`` is the ``BUFx10`` that the round's resize passes took to
+``BUFx16f`` (section 4.1); it is fed at 0.21 ns by an ``INVx8`` that
+drives 59 loads. In a probe session on the database (not committed),
+the driver's three thresholds read 0.338 ns (SLVT), 0.340 ns (LVT) and
+0.342 ns (RVT) at that pin, so no swap mends it; the net and its feeding
+net must be split by buffers, which means new cells and routing again.
+The second round's 31 slew pins at SS and 4 capacitance pins are gone.
+
+8. Own checks on the third round's database
+===========================================
+
+The views (``build/views/mastic_dpr``: netlist, SPEF, GDS, LEF and the
+three timing views, each corner in a session of its own, about 1.5 min
+each at 4 threads) were written from the third round's database first;
+the clock-to-output arc of ``m_axis_tlast`` reads 1,006.2 ps (slow),
+753.8 ps (typical) and 604.9 ps (fast) at the smallest load. The own
+checks then ran one after the other beside the ``signoff`` run (last
+lines in ``top_repair3_eco/own_checks_rep3.txt``):
+
+=================================== ========= ==========================================
+Script                              Verdict   Figures
+=================================== ========= ==========================================
+``scripts/flat_timing.sh``          FAIL      func SS setup -26.6 ps (1 endpoint); FF
+                                              hold -10.0 ps (5 endpoints, -18.5 ps in
+                                              all); shift SS setup +564.9 ps
+``scripts/slvt_share.py``           PASS      33.9% partition, 16.2% top, 32.5% in all
+``scripts/utilization.py``          FAIL      partition 48.3% (target 53%), top 54.0%
+``scripts/power_sources.py``        PASS      the configurations' feed points are up to
+                                              date
+``scripts/four_state.sh``           PASS      no control output unknown after reset,
+                                              both levels
+``scripts/latency.sh``              PASS      19 cycles from a centre-row bank read to
+                                              egress; drain start 31
+``scripts/scan_shift.sh``           PASS      the partition's 8 chains (1,079 to 1,080
+                                              cells) and the top's 8 (5,424 to 5,430,
+                                              through the four partitions), 1,394 s
+=================================== ========= ==========================================
+
+Flat timing (``top_repair3_eco/flat_timing_rep3.txt``) reads the
+setup path of the earlier slack row, ``u_part0/marker_done`` to
+``u_core_control.markers_q``, 26.6 ps short at SS, where the top's
+``signoff`` run, which times each partition through its slow view,
+finds every path met (+0.36 ps at worst, on another path). The flat
+session clocks ``u_part0/marker_done`` at 1,103.6 ps and its output pin
+leaves the partition at 1,275.4 ps; the same difference between the two
+readings stood at 15.4 ps on the second round's database (-165.9 against
+-150.5 ps) and is at least 27 ps here. Its hold misses at FF lie on the
+partitions' input registers, as before: ``u_part1/rec_data_q[18]``
+-10.0 ps (the path that the ``signoff`` run reads at +1.6 ps),
+``u_part0/rec_data_q[18]`` -4.6 ps, ``u_part1/halo_from_w_valid_q``
+-3.6 ps and two within 0.3 ps. The cause of the difference between the
+partition's view and its flat netlist on these paths was not traced.
+The clock arrival table is unchanged: ``clk_ctl``'s registers sit 3.7 ps
+(SS) and 6.5 ps (FF) before ``clk``'s top registers on average (R14:
+within 30 ps).
+
+9. Open after this record
 =========================
 
-- Setup -150.5 ps at SS, hold -1.3 ps at FF, slew on 31 pins and
-  capacitance on 4 on the database that ``make signoff`` builds. The
-  third round's routed database reads -2.11 ps and +1.61 ps in its ECO
-  session; its threshold round, final report, GDS and ``signoff`` run
-  are still to come.
-- 23 M3 router faults on the second round's database, 2 on the third's.
-- The top's drop (section 2), and the west row pieces beside
-  ``g_buffer[2]``, which need a new placement.
-- Flat hold -6.2 ps at FF on the partitions' input registers (section 3).
+- The top's ``signoff`` run is OPEN on the rows listed in
+  ``signoff/pending``: slew at FF on one net (20 pins), 2 M3 router
+  faults, the drop, the two ``tool:`` rows and the partition's level.
+  Setup and hold are met at every corner in both modes.
+- Flat timing of both levels: setup -26.6 ps at SS on a partition output
+  path and hold -10.0 ps at FF on partition input registers (section 8);
+  the partition's timing views read these paths at least 27 ps and
+  11.6 ps better than its flat netlist.
+- The top's drop, and the west row pieces beside ``g_buffer[2]``, which
+  need a new placement (``top_repair_eco.rst`` 3).
 - DRT-1231 on scan pins of untouched registers in every detailed route
   that keeps the other wires; its cause inside the router is not known.
+- ``make signoff`` now builds the third round's database (its rule runs
+  the second round first), but has not been run from a clean checkout to
+  its end; the third round's threshold round, report and GDS ran by hand
+  in the rule's order (section 6).

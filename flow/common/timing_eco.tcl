@@ -28,7 +28,7 @@
 # slack in seconds (sta::total_negative_slack_cmd) against a 1e-3 step and
 # took a more negative total for better, so no setup swap was ever kept
 # (every setup round of the earlier top rounds logged 0 swaps; the round
-# record runs/top_repair3_eco.rst 7 gives the figures). The totals are now
+# record runs/top_repair3_eco.rst 6 gives the figures). The totals are now
 # read in ps through total_negative_slack, and a swap is kept when the total
 # rises toward zero.
 
