@@ -466,16 +466,28 @@ Flat timing (``top_repair3_eco/flat_timing_rep3.txt``) reads the
 setup path of the earlier slack row, ``u_part0/marker_done`` to
 ``u_core_control.markers_q``, 26.6 ps short at SS, where the top's
 ``signoff`` run, which times each partition through its slow view,
-finds every path met (+0.36 ps at worst, on another path). The flat
-session clocks ``u_part0/marker_done`` at 1,103.6 ps and its output pin
-leaves the partition at 1,275.4 ps; the same difference between the two
-readings stood at 15.4 ps on the second round's database (-165.9 against
--150.5 ps) and is at least 27 ps here. Its hold misses at FF lie on the
+finds every path met (+0.36 ps at worst, on another path). On the second
+round's database the two readings' worst setup paths had differed by 15.4
+ps (-165.9 against -150.5 ps). Its hold misses at FF lie on the
 partitions' input registers, as before: ``u_part1/rec_data_q[18]``
 -10.0 ps (the path that the ``signoff`` run reads at +1.6 ps),
 ``u_part0/rec_data_q[18]`` -4.6 ps, ``u_part1/halo_from_w_valid_q``
--3.6 ps and two within 0.3 ps. The cause of the difference between the
-partition's view and its flat netlist on these paths was not traced.
+-3.6 ps and two within 0.3 ps.
+
+A session on the database through the partition's slow view (not a
+committed script; both readings in ``top_repair3_eco/view_vs_flat.txt``)
+reads the setup path at +9.3 ps, 35.9 ps better than flat. From the
+output of the partition's clock driver ``clk_u_part0_driver`` (673.3 ps
+there, 669.8 ps flat) to the output of the top's first buffer
+``place10510`` it reads 730.1 ps: 4.0 ps of wire, the view's arc of
+655.8 ps from ``clk`` to ``marker_done`` into a lumped 28.3 fF, and 70.3
+ps to ``place10510/Y``. Flat, the same stretch takes 767.4 ps: 605.6 ps
+to the output of the partition's output buffer ``output635`` (a
+``BUFx2``), then 161.8 ps across the top net to ``place10510/Y``. The
+difference thus lies where a weak partition output buffer drives a long
+top net, which the view sees as a lumped load at its pin; a stronger
+output buffer in the partition, or a top buffer at the pin, is expected
+to shrink it (not tried). The hold difference on ``u_part1/rec_data_q[18]`` was not traced.
 The clock arrival table is unchanged: ``clk_ctl``'s registers sit 3.7 ps
 (SS) and 6.5 ps (FF) before ``clk``'s top registers on average (R14:
 within 30 ps).
@@ -489,8 +501,9 @@ within 30 ps).
   Setup and hold are met at every corner in both modes.
 - Flat timing of both levels: setup -26.6 ps at SS on a partition output
   path and hold -10.0 ps at FF on partition input registers (section 8);
-  the partition's timing views read these paths at least 27 ps and
-  11.6 ps better than its flat netlist.
+  the partition's timing views read these paths 35.9 ps and 11.6 ps
+  better than its flat netlist; the setup difference lies on the top net
+  behind the partition's ``BUFx2`` output buffer (section 8).
 - The top's drop, and the west row pieces beside ``g_buffer[2]``, which
   need a new placement (``top_repair_eco.rst`` 3).
 - DRT-1231 on scan pins of untouched registers in every detailed route
