@@ -129,7 +129,11 @@ and no setup swap; the worst setup path runs from ``u_part0`` to
 ``u_egress.hop1_valid[0]``, and the worst hold path at SS from the halo
 register ``g_halo[2].u_eastward.data[0][53]`` into a data input of
 ``u_part3``. Neither can be mended by threshold swaps; hold buffers need routing,
-which the route mode could not finish. The final report ran with the
+which the route mode could not finish. (Note added later:
+``timing_eco.tcl`` could keep no setup swap at all until commit 4af7eaf,
+through a unit and sign fault in its acceptance test,
+``top_repair3_eco.rst`` 6.1, so "no setup swap" here is no finding about
+the setup path.) The final report ran with the
 flow's own drop analysis off (``TOP_REPORT_VARS``): it stops on the
 ingress macros' cut-off supply (PSM-0069), which signoff's grid check
 reports. ``gds_cells.py`` then set 207 doubly drawn cells right and split

@@ -210,7 +210,8 @@ threshold round
 
 The second threshold-swap round (``timing_eco.tcl`` on
 ``6_1_rep_routed.spef``; log excerpt ``top_repair_eco/timing_eco_2.txt``)
-found no swap that helps. The worst path is now ``u_part3/marker_done``
+found no swap that helps (it could keep no setup swap at all until commit
+4af7eaf, ``top_repair3_eco.rst`` 6.1). The worst path is now ``u_part3/marker_done``
 to ``u_core_control.markers_q``: ``wire17499``, resized to
 ``BUFx2_ASAP7_75t_SL``, takes 80.6 ps where the ``HB1xp67`` took most of
 the old miss, but the next stage, ``wire19237``, is one of the 10

@@ -134,7 +134,8 @@ after timing_eco    -367.50 ps  +33.07 ps   +234.20 ps  -4.29 ps
 =================== =========== =========== =========== ===========
 
 ``timing_eco.tcl`` made 120 hold swaps and no setup swap (excerpt:
-``top_route_eco/timing_eco.txt``). The worst setup path runs from
+``top_route_eco/timing_eco.txt``; it could keep no setup swap at all until
+commit 4af7eaf, ``top_repair3_eco.rst`` 6.1). The worst setup path runs from
 ``u_part3/bist_fail[2]`` to ``u_core_control.bist_fail_q[14]``, the pin
 whose slew the electrical row already named: ``repair_design`` had put
 an ``HB1xp67`` cell (``wire17498``) on that long net, and on the routed
