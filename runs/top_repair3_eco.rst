@@ -414,9 +414,12 @@ With the row removed, ``signoff run signoff/mastic_dpr.toml --only slack
 -j4`` (its own ``--out``) read the same database again: slack PASS, 36 of
 36 items, setup +0.000356 ns and hold +0.001607 ns, SIGNOFF PARTIAL as a
 run of one check must be (``top_repair3_eco/mastic_dpr_signoff_slack_rep3.txt``).
-With the pending list as it now stands, the whole run's other checks are
-open or passed, so its verdict would be OPEN; a whole run with this list
-has not been made.
+A second whole run with that list (``signoff run signoff/mastic_dpr.toml
+-j8 --record``, at commit 8d1162e, 1 h 32 min beside a CI run in a clean
+clone; console output ``top_repair3_eco/mastic_dpr_signoff_rep3_open.txt``)
+read the same database: SIGNOFF OPEN, 23 checks passed, slack among
+them; electrical, routing, ir, equiv, rtl and levels open with the same
+figures as the first run, and the same 17 recorded figures.
 
 7.2 Slew at FF
 --------------
