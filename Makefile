@@ -229,6 +229,43 @@ $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mast
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
+# Fourth repair round (make eco4-mastic_dpr): explicit edits from the third
+# round's whole sign-off run and flat timing (flow/mastic_dpr/eco4_edits.tcl:
+# the slew net split, a buffer at a partition output pin, delay at
+# partition input pins), the two nets that the router left with M3 faults
+# routed again, then the third round's repairs (sizing, threshold swaps,
+# hold buffers) and routing of the touched nets and of the scan-enable and
+# scan-in nets of registers within 20 um of a changed cell (where the
+# router rips up wires, and where the third round's DRT-1231 stops came
+# from), a threshold-swap round, the final report and the GDS.
+repair4_eco_done := $(call results,mastic_dpr)/6_1_repair4_eco.done
+REPAIR4_ECO_CORES ?= 12
+
+.PHONY: eco4-mastic_dpr
+eco4-mastic_dpr:
+	$(MAKE) --no-print-directory $(repair4_eco_done)
+
+$(repair4_eco_done): $(repair3_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
+                     flow/mastic_dpr/eco4_edits.tcl flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
+	REPAIR_ECO_TAG=rep4 flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(REPAIR4_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep3_routed.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_EDITS=$(CURDIR)/flow/mastic_dpr/eco4_edits.tcl \
+	  'REPAIR_ECO_REROUTE_NETS=net11041 net10980' \
+	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 5' \
+	  REPAIR_ECO_DONT_USE=1 REPAIR_ECO_DRT_ITERS=10 \
+	  'REPAIR_ECO_REROUTE_PINS=SE SI' REPAIR_ECO_REROUTE_WINDOW=20
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_4 \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep4_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
 abstract-mastic_dpr: eco-mastic_dpr
 
 # ----------------------------------------------------------------------------

@@ -54,6 +54,17 @@
 #                           up, without new cells (see resize_electrical)
 #   REPAIR_ECO_SETUP_ARGS   more options of repair_timing -setup
 #   REPAIR_ECO_DONT_USE     1: set_dont_use DONT_USE_CELLS before the repairs
+#   REPAIR_ECO_EDITS        a Tcl file of explicit edits (insert_buffer,
+#                           replace_cell), sourced after the parasitics are
+#                           read and before the repairs; its cells count as
+#                           changed like the repairs' own
+#   REPAIR_ECO_REROUTE_NETS net names whose wires are destroyed and routed
+#                           again with the touched nets (router faults left
+#                           on them)
+#   REPAIR_ECO_REROUTE_WINDOW  with REPAIR_ECO_REROUTE_PINS: only registers
+#                           within this many um (in x and y) of a changed
+#                           cell (6_1_TAG_changed.txt, written by the first
+#                           start)
 #   NUM_CORES               threads
 #
 # The third round (REPAIR_ECO_TAG=rep3, REPAIR_ECO_ELECTRICAL=resize) reads
@@ -252,6 +263,13 @@ if {!$resume} {
   }
 
   log_cmd global_route -start_incremental
+  if {[env_var_exists_and_non_empty REPAIR_ECO_EDITS]} {
+    if {![file exists $::env(REPAIR_ECO_EDITS)]} {
+      utl::error FLW 975 "repair_eco: REPAIR_ECO_EDITS $::env(REPAIR_ECO_EDITS) not found"
+    }
+    log_cmd source $::env(REPAIR_ECO_EDITS)
+    report_corners edits
+  }
   if {[env_var_equals REPAIR_ECO_ELECTRICAL resize]} {
     resize_electrical
   } else {
@@ -321,6 +339,28 @@ if {!$resume} {
     }
   }
   utl::info FLW 964 "repair_eco: $changed cells added, moved, resized or removed; [dict size $touched] nets touched"
+  # Where the changed cells stand, for REPAIR_ECO_REROUTE_WINDOW on a resumed
+  # start too (generated here)
+  set stream [open $::env(RESULTS_DIR)/6_1_${tag}_changed.txt w]
+  puts $stream "# 6_1_${tag}_changed.txt: written by flow/mastic_dpr/repair_eco.tcl; changed cells and their origins in dbu"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+      puts $stream "$name [join [$inst getLocation]]"
+    }
+  }
+  close $stream
+  if {[env_var_exists_and_non_empty REPAIR_ECO_REROUTE_NETS]} {
+    foreach name $::env(REPAIR_ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![signal_net $net]} {
+        utl::error FLW 976 "repair_eco: net $name of REPAIR_ECO_REROUTE_NETS is not a signal net of the block"
+      }
+      dict set touched $name 1
+      utl::info FLW 977 "repair_eco: net $name routed again (REPAIR_ECO_REROUTE_NETS)"
+    }
+  }
 
   set destroyed 0
   foreach name [dict keys $touched] {
@@ -374,9 +414,43 @@ set reroute_pins {}
 if {[env_var_exists_and_non_empty REPAIR_ECO_REROUTE_PINS]} {
   set reroute_pins $::env(REPAIR_ECO_REROUTE_PINS)
 }
+# With REPAIR_ECO_REROUTE_WINDOW (um), only registers within that distance
+# (in x and in y) of a changed cell count: a stop comes where the router
+# rips up wires, which is near the changed cells when they are few.
+set window_points {}
+set window_dbu 0
+if {[env_var_exists_and_non_empty REPAIR_ECO_REROUTE_WINDOW]} {
+  set window_dbu [expr {round($::env(REPAIR_ECO_REROUTE_WINDOW) * [$block getDbUnitsPerMicron])}]
+  set changed_file $::env(RESULTS_DIR)/6_1_${tag}_changed.txt
+  if {![file exists $changed_file]} {
+    utl::error FLW 978 "repair_eco: $changed_file not found for REPAIR_ECO_REROUTE_WINDOW"
+  }
+  set stream [open $changed_file]
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend window_points [lrange $line end-1 end]
+  }
+  close $stream
+  utl::info FLW 979 "repair_eco: register pins within $::env(REPAIR_ECO_REROUTE_WINDOW) um of [llength $window_points] changed cells"
+}
+proc in_window {inst points d} {
+  if {$d == 0} {
+    return 1
+  }
+  lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point px py
+    if {abs($x - $px) <= $d && abs($y - $py) <= $d} {
+      return 1
+    }
+  }
+  return 0
+}
 if {$reroute_pins ne ""} {
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
+    if {![[$inst getMaster] isSequential] || ![in_window $inst $window_points $window_dbu]} {
       continue
     }
     foreach pin_name $reroute_pins {
