@@ -266,6 +266,38 @@ $(repair4_eco_done): $(repair3_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mas
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
+# Fifth repair round (make eco5-mastic_dpr): the register whose scan-enable
+# pin lies under a VSS via stack, where the fourth round's detailed route
+# left its one marker, moved into the next free gap of its row
+# (flow/mastic_dpr/eco5_edits.tcl); then as the fourth round, with the scan
+# nets of registers within 10 um of a changed cell routed again.
+repair5_eco_done := $(call results,mastic_dpr)/6_1_repair5_eco.done
+REPAIR5_ECO_CORES ?= 6
+
+.PHONY: eco5-mastic_dpr
+eco5-mastic_dpr:
+	$(MAKE) --no-print-directory $(repair5_eco_done)
+
+$(repair5_eco_done): $(repair4_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
+                     flow/mastic_dpr/eco5_edits.tcl flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
+	REPAIR_ECO_TAG=rep5 flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(REPAIR5_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep4_routed.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_EDITS=$(CURDIR)/flow/mastic_dpr/eco5_edits.tcl \
+	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 5' \
+	  REPAIR_ECO_DONT_USE=1 REPAIR_ECO_DRT_ITERS=10 \
+	  'REPAIR_ECO_REROUTE_PINS=SE SI' REPAIR_ECO_REROUTE_WINDOW=10
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_5 \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_rep5_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
 abstract-mastic_dpr: eco-mastic_dpr
 
 # ----------------------------------------------------------------------------
