@@ -142,11 +142,12 @@ ROUTE_ECO_CORES ?= 8
 # (46 GB at 8 threads in the first pass): run nothing beside it.
 ROUTE_ROUTE_CORES ?= 14
 
-# The top's database is the third repair round's (runs/top_repair3_eco.rst
-# 7), which every later target reads.
+# The top's database is the fourth repair round's (runs/top_repair4_eco.rst
+# 4), which every later target reads. The fifth round (eco5-mastic_dpr) is
+# not part of it: it was begun and not judged (runs/top_repair4_eco.rst 6).
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(repair3_eco_done)
+	$(MAKE) --no-print-directory $(repair4_eco_done)
 
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
@@ -195,7 +196,7 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	touch $@
 
 # Third repair round (make eco3-mastic_dpr, and part of make eco-mastic_dpr
-# and so of make signoff since its database was reported and judged,
+# and so of make signoff through the fourth round,
 # runs/top_repair3_eco.rst 7): it reads the second round's extraction and
 # mends slew and capacitance by sizing drivers up, setup by sizing and
 # threshold swaps, with no new cell but hold buffers
@@ -229,7 +230,8 @@ $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mast
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Fourth repair round (make eco4-mastic_dpr): explicit edits from the third
+# Fourth repair round (make eco4-mastic_dpr, and so part of make signoff):
+# explicit edits from the third
 # round's whole sign-off run and flat timing (flow/mastic_dpr/eco4_edits.tcl:
 # the slew net split, a buffer at a partition output pin, delay at
 # partition input pins), the two nets that the router left with M3 faults

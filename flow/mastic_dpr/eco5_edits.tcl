@@ -8,9 +8,11 @@
 # net11041 and the M3 pad of a VSS via stack (M2 rail to the M7 strap at
 # x = 38.34 um) at (38.59 to 38.61, 206.84 to 206.85) um, the same place
 # as in the third round, where the router had left it after 15
-# iterations. The wire ends there to reach the scan-enable pin of
-# u_distribution/rec_data[94]$_DFFE_PP_, which lies under that stack
-# (x 37.90 to 38.94 um). The register is moved east by a few sites, so
+# iterations. The wire ends there beside the scan-enable pins of
+# u_distribution/rec_data[94]$_DFFE_PP_ (just above the rail) and
+# g_buffer[0].u_regfile/read_data[41]$_DFFE_PP_ (just below it), which
+# both lie under that stack (x 37.90 to 38.94 um); which of the two the
+# wire serves was not read from the wire. The first register is moved, so
 # that its scan-enable pin leaves the stack's column, into the first free
 # gap of its row; its nets are routed again.
 
