@@ -144,7 +144,8 @@ ROUTE_ROUTE_CORES ?= 14
 
 # The top's database is the fourth repair round's (runs/top_repair4_eco.rst
 # 4), which every later target reads. The fifth round (eco5-mastic_dpr) is
-# not part of it: it was begun and not judged (runs/top_repair4_eco.rst 6).
+# not part of it: it has had runs of some checks and no whole run
+# (runs/top_repair4_eco.rst 6).
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
 	$(MAKE) --no-print-directory $(repair4_eco_done)

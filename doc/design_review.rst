@@ -336,7 +336,13 @@ at the top                                 after its ECO stage
                                            corner; electrical (20 pins
                                            at FF), routing (2 M3
                                            faults), ir and the tool
-                                           rows open
+                                           rows open. Whole run on the
+                                           fourth round's database
+                                           (``runs/top_repair4_eco.rst``
+                                           4): 24 checks pass,
+                                           electrical among them;
+                                           routing (1 M3 fault), ir
+                                           and the tool rows open
 Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            FF against ``clk`` (top
                                            registers' means) in
@@ -346,7 +352,10 @@ Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
                                            and -6.5 ps on the third
                                            repair round's
                                            (``runs/top_repair3_eco.rst``
-                                           8)
+                                           8); -2.9 and -5.9 ps on the
+                                           fourth's
+                                           (``runs/top_repair4_eco.rst``
+                                           5)
 Scan shift, four-state and latency scripts pass on both levels' final
                                            netlists (``runs/top_eco.rst``,
                                            and again on the route-mode
@@ -355,7 +364,9 @@ Scan shift, four-state and latency scripts pass on both levels' final
                                            and on the third repair
                                            round's,
                                            ``runs/top_repair3_eco.rst``
-                                           8)
+                                           8, and the fourth's,
+                                           ``runs/top_repair4_eco.rst``
+                                           5)
 Utilization script (R18)                   run on both final databases:
                                            partition 48.3% (fails its
                                            53%), top 53.9%

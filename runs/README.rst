@@ -73,6 +73,13 @@ top_repair3_eco          ECO (repair),  +0.4     0         +1.6   --       2    
                          scan nets                                         (M3)
                          routed again,
                          whole signoff
+top_repair4_eco          ECO (edits,    +2.5     0         +2.4   --       1     54.0   41,929
+                         repair), whole                                    (M3)
+                         signoff
+top_repair5_eco          ECO (one       --       --        --     --       --    --     --
+                         register
+                         moved), not
+                         finished
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -148,14 +155,22 @@ Records:
   threshold rounds' setup swaps, and the third round's whole ``signoff``
   run and own checks (the ``top_repair3_eco`` row: slack at SS for setup,
   FF for hold, the routing check's count).
+- ``top_repair4_eco.rst`` covers the fourth repair round (explicit edits
+  for the third round's slew net, flat setup and flat hold misses), its
+  whole ``signoff`` runs and own checks (the ``top_repair4_eco`` row:
+  slack at SS for setup, FF for hold, the routing check's count), the
+  fifth round begun for the last M3 fault (``top_repair5_eco``), what a
+  rebuild by make would give, the ``tool:`` rows tried again, and where
+  the view and the flat netlist part on the worst flat hold path.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``top_repair3_eco.rst`` 7), for the sign-off command's record check.
+--record`` wrote them (the top's from ``top_repair4_eco.rst`` 4), for the sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and
-``mastic_dpr_repair3_eco.png`` drawn by ``flow/common/gds_image.py`` from the
-top's final GDS of the third repair round (M2 to M7; the four partitions
+``mastic_dpr_repair4_eco.png`` drawn by ``flow/common/gds_image.py`` from the
+top's final GDS of the fourth repair round (M2 to M7; the four partitions
 along the south edge, the ingress macros at the west end of the strip);
+``mastic_dpr_repair3_eco.png`` is the third round's;
 ``mastic_dpr_eco.png`` and the other ``mastic_dpr_*_eco.png`` come from
 the earlier ECO stages' GDS.
