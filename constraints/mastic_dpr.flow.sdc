@@ -29,7 +29,7 @@ set_clock_uncertainty -from clk_ctl -to clk     -hold  38
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is left free, unlike in either sign-off mode, so that placement and
+# scan_en is left free, as in the sign-off shift mode, so that placement and
 # repair see the shift paths and give them hold buffers.
 
 # ----------------------------------------------------------------------------
@@ -105,13 +105,13 @@ set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 283 $scan_out
 set_output_delay {*}$core -min 0   $scan_out
 
-# scan_en reaches every scan flop, and it only changes between shift and
-# capture under the 10 ns test clock; in functional operation it is held at
-# 0. Its setup is therefore given ten cycles of the capturing clock here, at
-# least one test clock period, while hold keeps the single-cycle check. Both
-# count in capture cycles, since clk_ctl flops capture it too. The sign-off
-# shift mode times the same paths at the real 10 ns period, so this
-# exception never reaches sign-off.
+# scan_en reaches every scan flop and clock gate, and it only changes under
+# the 10 ns test clock. In functional operation it is held at 0. Its setup
+# is therefore given ten cycles of the capturing clock here, at least one
+# test clock period, while hold keeps the single-cycle check. Both count in
+# capture cycles, since clk_ctl flops capture it too. The sign-off shift
+# mode times these paths at the test clock against the port's 3 ns budget,
+# so this exception stays in the flow.
 set_multicycle_path -setup -end 10 -from [get_ports scan_en]
 set_multicycle_path -hold  -end 9  -from [get_ports scan_en]
 

@@ -30,9 +30,9 @@ set_clock_uncertainty -from clk_ctl -to clk     -hold  38
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high, which also holds every clock gate
-# open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan-enable pin and clock
+# gate test enable are timed at the test clock, for its changes between shift
+# and capture as well as for shifting. The clock gates are open while it is 1.
 
 # ----------------------------------------------------------------------------
 # Drive, load and derates

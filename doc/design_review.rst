@@ -137,9 +137,11 @@ The table lists every finding in the order in which it was raised.
    * - R15
      - medium
      - With ``scan_en`` at 1 gated registers go untimed in the flow.
-     - The flow's SDC leaves ``scan_en`` free; sign-off modes set it by
-       case analysis.
-     - ``signoff`` timing in ``shift`` at the fast corner
+     - The flow's SDC leaves ``scan_en`` free. Sign-off holds it at 0 in
+       ``func`` and leaves it free in ``shift``, so its paths to every
+       scan-enable pin and clock gate test enable are timed at the 10 ns
+       test clock.
+     - ``signoff`` timing in ``shift`` at SS and FF, both levels
    * - R16
      - medium
      - Scan ports had no budget.
@@ -259,15 +261,19 @@ The table lists every finding in the order in which it was raised.
    * - S3
      - high
      - The crossbar's age rule moves one update a cycle in the workload.
-     - A destination waits only for heads of earlier beats.
-     - ``test=workload``
+     - A head waits only while another lane is at an earlier beat, whatever
+       that lane's head holds, so updates of one pixel keep stream order.
+     - ``test=workload`` (rate); ``test=hazards`` (one pixel's updates
+       across empty entries of other lanes)
    * - S4
      - medium
      - A core reset near a tile's end loses or double-counts the tile in
        ``TILE_COUNT``.
      - The count is raised only by a ``tlast`` beat presented at the port
-       and held in a flop that a core reset does not clear.
-     - ``test=core_reset``
+       and held in a flop that a core reset does not clear. Only the tile
+       that runs through a control reset goes uncounted.
+     - ``test=core_reset``; ``test=ctl_reset`` (control reset across a
+       tile's last egress beat)
 
 2. Status of the covers
 =======================

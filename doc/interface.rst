@@ -191,7 +191,8 @@ BIST_FAIL      The last BIST ended with at least one macro failing
 BIST_REFUSED   The last BIST request was refused because the block was busy
 TILE_IRQ       Set when a tile completes (TILE_COUNT increments)
 BIST_IRQ       Set when BIST ends, is refused or is aborted by a core reset
-CORE_READY     The core is out of reset and its clear pass has finished
+CORE_READY     The core is out of reset and its clear pass has finished.
+               BIST and its clear pass leave it at 1.
 ============== ===============================================================
 
 ``irq`` = (TILE_IRQ and TILE_IE) or (BIST_IRQ and BIST_IE). Writing 1 to
@@ -363,8 +364,8 @@ accepts beats whenever the buffer has room, including during the drain of
 the previous tile and before a set is armed. ``s_axis_tready`` is 0 while the
 core is in reset, during the clear pass that follows a core reset or BIST,
 and while BIST runs. ``s_axis_tready`` is 1 in a cycle only if the buffer
-held at most 125 beats in the previous cycle, counting the beat in the input
-register. Every beat that is accepted is processed, unless a core reset
+held at most 125 beats in the previous cycle, not counting the beat in the
+input register. Every beat that is accepted is processed, unless a core reset
 aborts it.
 
 5.2 Scatter
@@ -381,7 +382,8 @@ With two merge units per partition the block sustains four records per cycle
 when each partition receives one update per cycle and the column parity of
 its successive updates alternates. Other traffic runs more slowly. A coherent
 raster stream, which sends a whole beat to one partition, scatters one record
-per cycle.
+per cycle, and a 2,048-beat tile of it scatters within 8,244 cycles (8,192
+plus the 52-cycle pipeline depth).
 
 5.3 Drain
 ---------
@@ -484,14 +486,15 @@ edges of ``clk`` at the pins.
 7. Memory BIST
 ==============
 
-Writing BIST_REQ while the block is idle (no tile in scatter or drain, no set
-held and the ingress buffer empty) starts a March C- test of all 20 macros:
-the 16 banks and the four ingress buffer macros. ``s_axis_tready`` is 0 from
-the request until BIST and the clear pass that follows it have ended. A
-refused request also holds ``s_axis_tready`` at 0 for up to five cycles
-while it is checked. A request while the block is not idle is refused: BIST_REQ clears and
-BIST_REFUSED and BIST_IRQ set. When BIST ends, BIST_PASS or BIST_FAIL sets,
-BIST_MAP shows each failing macro, and BIST_IRQ sets.
+Writing BIST_REQ while the block is idle (CORE_READY at 1, no tile in scatter
+or drain, no set held and the ingress buffer empty) starts a March C- test of
+all 20 macros: the 16 banks and the four ingress buffer macros.
+``s_axis_tready`` is 0 from the request until BIST and the clear pass that
+follows it have ended. A refused request also holds ``s_axis_tready`` at 0 for
+up to five cycles while it is checked. A request while the block is not idle
+is refused: BIST_REQ clears and BIST_REFUSED and BIST_IRQ set. When BIST ends,
+BIST_PASS or BIST_FAIL sets, BIST_MAP shows each failing macro, and BIST_IRQ
+sets.
 
 7.1 Figures fixed by the RTL
 ----------------------------

@@ -58,12 +58,17 @@ Port                    Dir   Width Description
 ``rec_last``            in    1     The record belongs to the tile's last beat
 ``rec_data``            in    64    Record, as on the ingress slot
 ``upd_out_valid``       out   1     Warped update valid
-``upd_out_last``        out   1     End marker of this lane
+``upd_out_last``        out   1     End marker of this lane, L_WARP cycles
+                                    after the record with ``rec_last``,
+                                    beside its update (``upd_out_valid`` 0
+                                    when it makes none)
 ``upd_out_data``        out   45    [44:43] owning partition, [42:38] local
                                     column, [37:32] row, [31:0] pixel word
 ``upd_in_valid``        in    1     Update from the crossbar
-``upd_in_last``         in    1     End marker, sent alone after every update
-                                    of the tile bound for this partition
+``upd_in_last``         in    1     End marker, sent alone with
+                                    ``upd_in_valid`` at 0, after every
+                                    update of the tile bound for this
+                                    partition
 ``upd_in_data``         in    43    [42:38] local column, [37:32] row,
                                     [31:0] pixel word
 ``upd_in_credit``       out   1     One entry of the update FIFO freed
@@ -126,13 +131,18 @@ Drain. The top raises ``drain_start`` when all four ``marker_done`` are 1.
 later, in raster order of the quarter (row 0 columns 0 to 31, then row 1 and
 so on).
 
-Halo. During row y of the drain each partition reads its column 31 word of
-row y+2 at column 2 and its column 0 word at column 29, and sends each pixel
-to its neighbour at a fixed cycle after the read. The link must take exactly
-HALO_TOP flops plus the two boundary flops. The
-receiver takes each word at the matching fixed cycle and stores 0 when the
-valid bit is 0, so the tied-off inputs of the outer partitions read as
-invalid pixels.
+Halo. Each partition reads rows 0 and 1 of its columns 0 and 31 as the drain
+starts, and during row y it reads its column 31 word of row y + 2 at column 2
+and its column 0 word at column 29. Counted from ``drain_start`` at the pin,
+as L_PART is, ``halo_e_valid`` and ``halo_w_valid`` are 1 for rows 0 and 1 at
+cycles 7 and 8. For row y + 2 (y = 0 to 61) ``halo_e_valid`` is 1 at cycle
+17 + 32y and ``halo_w_valid`` at cycle 44 + 32y. Every row is sent with the
+valid bit at 1, and an invalid pixel is sent as word 0. The link must take
+exactly HALO_TOP flops plus the two boundary flops, and the partition takes
+each word HALO_TOP cycles after the neighbour's matching send, at cycles 9,
+10 and 19 + 32y on ``halo_from_w_*`` and 9, 10 and 46 + 32y on
+``halo_from_e_*``. The receiver stores 0 when the valid bit is 0, so the
+tied-off inputs of the outer partitions read as invalid pixels.
 
 BIST. When ``bist_req`` rises while ``idle`` is 1, the partition runs March
 C- on its four banks and then raises ``bist_done`` with ``bist_fail``. When

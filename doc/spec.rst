@@ -62,14 +62,18 @@ The block has two modes.
 ========= ==================================================================
 Mode      Description
 ========= ==================================================================
-``func``  ``scan_en`` at 0; ``clk`` at 0.943 ns, ``clk_ctl`` at 1.886 ns
-``shift`` ``scan_en`` at 1; both clock ports carry the 10 ns test clock and
-          every clock gate is held open by its test enable
+``func``  ``scan_en`` held at 0, ``clk`` at 0.943 ns, ``clk_ctl`` at 1.886 ns
+``shift`` both clock ports at the 10 ns test clock, ``scan_en`` free
 ========= ==================================================================
 
-Capture uses ``func`` timing. The flow's own SDC leaves ``scan_en`` free so
-that shift paths receive hold repair. The sign-off SDC of each mode sets it
-by case analysis.
+Capture uses ``func`` timing. In ``shift`` sign-off times ``scan_en`` from its
+port, with the scan ports' budget from the mean clock arrival (3 ns at the
+top, 5 ns at a partition), to every scan flop's scan-enable pin and every
+clock gate's test enable. This is done at the SS and FF corners at both levels and covers the
+changes between shift and capture. The clock gates are open in shift because
+``scan_en`` is 1 while shifting. The flow's own SDC leaves ``scan_en`` free as
+well, with a multicycle path from it (setup 10 cycles, hold 9 at the
+functional clock), since it changes only under the 10 ns test clock.
 
 3. Resets
 =========
@@ -112,8 +116,10 @@ Warp lane               partition reprojects the record, scales its variance,
                                   drops points out of range
 Update queues           top       one per lane; every update of a beat enters
                                   them in the same cycle
-Crossbar                top       4 x 4, oldest first per destination, waits
-                                  only for heads of earlier beats
+Crossbar                top       4 x 4, oldest first per destination, a
+                                  head waits for every other lane whose
+                                  head, update or empty, is of an earlier
+                                  beat
 Merge units             partition ``MERGE_UNITS`` pipelines, bank b owned by
                                   unit b mod ``MERGE_UNITS``
 Banks                   partition four ``fakeram_256x64`` interleaved by
@@ -135,8 +141,10 @@ the fused pixel closes in those two cycles. With two units a partition merges
 one update per cycle when its successive updates alternate column parity,
 and the four partitions together merge four records per cycle. The crossbar
 keeps updates to one pixel in stream order by granting each destination the
-oldest head bound for it, and by holding that grant only while another lane
-still holds an update of an earlier beat.
+oldest head bound for it. A lane's head waits while any other lane is at an
+earlier beat, whether that lane's head holds an update, an empty entry (a
+state-0 or dropped record) or nothing yet, because that lane's next entry can
+update the same pixel.
 
 The scatter window of a 2,048-beat tile is 2,048 cycles of popping plus the
 pipeline depth from ingress to the last merge write. The goal of 3,900

@@ -195,14 +195,15 @@ module dpr_core_control #(
   assign tile_go = set_held && (tile_state == TILE_IDLE);
   assign busy    = (tile_state != TILE_IDLE);
 
-  // A tile that runs through a control reset is not counted
+  // A tile that runs through a control reset is not counted. Its end clears
+  // the flag first, also inside the reset, so the next tile counts again.
   always_ff @(posedge clk) begin
     if (!rst_n)
       tile_uncounted <= 1'b0;
-    else if (!ctl_rst_n && tile_state != TILE_IDLE)
-      tile_uncounted <= 1'b1;
     else if (tile_end)
       tile_uncounted <= 1'b0;
+    else if (!ctl_rst_n && tile_state != TILE_IDLE)
+      tile_uncounted <= 1'b1;
   end
 
   // Completed tile event, kept through a core reset

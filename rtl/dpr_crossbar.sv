@@ -37,15 +37,16 @@ module dpr_crossbar #(
   logic                marker_send;
   logic [TAG_W-1:0]    age;
 
-  // Eligibility. A head waits while another lane holds an update of an
-  // earlier beat; the tag difference stays below half the tag range because
-  // no lane holds more entries than the queue depth.
+  // Eligibility. A head waits while another lane's tag is of an earlier beat,
+  // whatever that lane holds, because its next entry can update the same
+  // pixel. The tag difference stays below half the tag range because no
+  // lane holds more entries than the queue depth.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       eligible[j] = head_update[j];
       for (int k = 0; k < 4; k++) begin
         age = head_tag[TAG_W*j +: TAG_W] - head_tag[TAG_W*k +: TAG_W];
-        if (k != j && head_update[k] && age != '0 && !age[TAG_W-1])
+        if (k != j && age != '0 && !age[TAG_W-1])
           eligible[j] = 1'b0;
       end
     end

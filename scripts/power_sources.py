@@ -98,10 +98,12 @@ def top_sources(block):
     points = {net: [] for net in NETS}
     bumps = {net: 0 for net in NETS}
     half = PAD_UM / 2
+    covered = {}
     for net, x, y in bump_sites(die):
-        under = [box for box in vertical[net] if abs((box[0] + box[2]) / 2 - x) <= half]
+        under = [box for box in vertical[net] if abs((box[0] + box[2]) / 2 - x) <= half - (box[2] - box[0]) / 2]
         if not under:
             raise SourceError(f"the {net} bump at ({x:g}, {y:g}) has no {net} {BUMP_LAYER} strap under its pad")
+        covered.setdefault(len(under), []).append(f"{net} ({x:g}, {y:g})")
         bumps[net] += 1
         for box in sorted(under):
             centre = round((box[0] + box[2]) / 2, 3)
@@ -111,8 +113,13 @@ def top_sources(block):
                     raise SourceError(f"the {net} bump at ({x:g}, {y:g}) lies beyond the end of its strap")
                 row.append((BUMP_LAYER, centre, round(y + offset, 3)))
             points[net].append(row)
+    # Every pad must cover the same number of whole straps of its net, so
+    # that neither rail has fewer bump contacts than the other.
+    if len(covered) > 1:
+        counts = ", ".join(f"{len(sites)} pads cover {count} (first {sites[0]})" for count, sites in sorted(covered.items()))
+        raise SourceError(f"pads cover unequal numbers of straps of their net: {counts}")
     summary = (f"{bumps['VDD']} VDD and {bumps['VSS']} VSS bumps at {BUMP_PITCH_UM:g} um over "
-               f"{die[2] - die[0]:g} x {die[3] - die[1]:g} um")
+               f"{die[2] - die[0]:g} x {die[3] - die[1]:g} um, each pad over {next(iter(covered))} straps of its net")
     return points, summary
 
 
@@ -279,41 +286,57 @@ def generate(path):
 # ----------------------------------------------------------------------------
 
 def self_test():
-    """A top whose VSS straps stop short of the array must be refused."""
+    """A bump with no strap of its net, and pads over unequal strap counts, must be refused."""
     folder = tempfile.mkdtemp(prefix="power_sources_")
-    path = os.path.join(folder, "mastic_dpr.odb")
-    database = odb.dbDatabase.create()
     tech_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
                             "asap7_tech_1x_201209.lef")
-    odb.read_lef(database, tech_lef)
-    tech = database.getTech()
-    block = odb.dbBlock_create(odb.dbChip_create(database, tech), "mastic_dpr")
-    unit = block.getDbUnitsPerMicron()
-    block.setDieArea(odb.Rect(0, 0, 120 * unit, 120 * unit))
-    layer = tech.findLayer(BUMP_LAYER)
-    # VDD straps every 12.5 um, VSS straps only over the western half
-    for name, offset, last in (("VDD", 3.0, 120.0), ("VSS", 6.2, 60.0)):
-        net = odb.dbNet_create(block, name)
-        net.setSpecial()
-        net.setSigType("POWER" if name == "VDD" else "GROUND")
-        wire = odb.dbSWire_create(net, "ROUTED")
-        x = offset
-        while x + 1.6 <= last:
-            odb.dbSBox_create(wire, layer, int(x * unit), 0, int((x + 1.6) * unit), 120 * unit, "STRIPE")
-            x += 12.5
-    odb.write_db(database, path)
 
-    try:
-        generate(path)
-    except SourceError as error:
-        print(f"power_sources: {error}")
-        if "VSS bump" in str(error) and "no VSS M9 strap" in str(error):
-            print("power_sources: self-test passed, the bump without a strap of its net was refused")
-            return 0
-        print("SELF-TEST FAILED: refused for another reason")
+    def top_with_straps(name, straps_of):
+        path = os.path.join(folder, f"{name}.odb")
+        database = odb.dbDatabase.create()
+        odb.read_lef(database, tech_lef)
+        tech = database.getTech()
+        block = odb.dbBlock_create(odb.dbChip_create(database, tech), "mastic_dpr")
+        unit = block.getDbUnitsPerMicron()
+        block.setDieArea(odb.Rect(0, 0, 120 * unit, 120 * unit))
+        layer = tech.findLayer(BUMP_LAYER)
+        for net_name, (offset, last) in straps_of.items():
+            net = odb.dbNet_create(block, net_name)
+            net.setSpecial()
+            net.setSigType("POWER" if net_name == "VDD" else "GROUND")
+            wire = odb.dbSWire_create(net, "ROUTED")
+            x = offset
+            while x + 1.6 <= last:
+                odb.dbSBox_create(wire, layer, int(x * unit), 0, int((x + 1.6) * unit), 120 * unit, "STRIPE")
+                x += 12.5
+        odb.write_db(database, path)
+        return path
+
+    # Bump columns at x = 10, 60 and 110 um; straps every 12.5 um
+    cases = (
+        ("VSS straps only over the western half", {"VDD": (3.0, 120.0), "VSS": (6.2, 60.0)},
+         lambda text: "VSS bump" in text and "no VSS M9 strap" in text),
+        ("one VDD and two VSS straps under every pad", {"VDD": (6.43, 120.0), "VSS": (3.23, 120.0)},
+         lambda text: "unequal numbers of straps" in text),
+    )
+    failed = 0
+    for title, straps_of, expected in cases:
+        try:
+            generate(top_with_straps(title.split()[0] + str(len(straps_of)), straps_of))
+        except SourceError as error:
+            print(f"power_sources: {error}")
+            if expected(str(error)):
+                print(f"power_sources: self-test case refused as expected: {title}")
+                continue
+            print(f"SELF-TEST FAILED: {title}: refused for another reason")
+            failed += 1
+            continue
+        print(f"SELF-TEST FAILED: {title}: accepted")
+        failed += 1
+    if failed:
         return 1
-    print("SELF-TEST FAILED: a bump without a strap of its net was accepted")
-    return 1
+    print("power_sources: self-test passed")
+    return 0
 
 
 # ----------------------------------------------------------------------------

@@ -226,6 +226,7 @@ module dpr_tb;
   bit           egress_active       = 1'b0;
   int           egress_index        = 0;
   logic [127:0] expected_beats [$];
+  logic [127:0] egress_beats [TILE_BEATS];
   int           tiles_completed     = 0;
   int           tiles_counted       = 0;
   int           uncounted_tiles     = 0;
@@ -339,6 +340,7 @@ module dpr_tb;
 
     // Beat value and tlast position
     expected = expected_beats[egress_index];
+    egress_beats[egress_index] = m_axis_tdata;
     checks++;
     if (m_axis_tdata !== expected) begin
       egress_mismatches++;

@@ -47,6 +47,9 @@ task automatic model_self_check();
   expect_word("disagree farther", merge({16'd1000, 14'd1, 2'd1}, {16'd900, 14'd1, 2'd2}), 1000, 1, 1);
   expect_word("empty pixel", merge('0, {16'd900, 14'd9, 2'd2}), 900, 9, 2);
   expect_word("agree at d*d = S<<8", merge({16'd1000, 14'd128, 2'd1}, {16'd1256, 14'd128, 2'd1}), 1128, 64, 2);
+  expect_word("pair in stream order", merge(merge('0, {16'd5000, 14'd40, 2'd1}), {16'd5100, 14'd400, 2'd2}),
+              5009, 37, 3);
+  expect_word("pair swapped", merge(merge('0, {16'd5100, 14'd400, 2'd2}), {16'd5000, 14'd40, 2'd1}), 5009, 36, 3);
 
   // Regularizer weights and average
   tile = new();
@@ -180,11 +183,91 @@ task automatic check_full_rate(string what);
         $sformatf("%s: scatter took %0d cycles for %0d beats", what, scatter_cycles(), done_beats));
 endtask
 
+// Crossbar order on one pixel. (5000, 40, 1) then (5100, 400, 2) fuse to
+// 5009/37/3, and the swapped order gives 5009/36/3.
+localparam logic [31:0] PAIR_IN_ORDER = 32'h1391_0097;
+localparam logic [31:0] PAIR_SWAPPED  = 32'h1391_0093;
+
+function automatic logic [63:0] filler_record(bit dropped);
+  if (dropped)
+    return make_record(random_range(128, 4095), random_range(0, 63), 20000, 100, random_range(1, 3));
+  return {2'd0, 30'($urandom), 32'($urandom)};
+endfunction
+
+// Beat 0 sends slots 0 to held into partition hold_part, so lane held is
+// granted last. After empties beats without an update, lane held updates
+// (x, y) and lane other follows in the same beat or, with next_beat, in the
+// one after. A lane whose head is an empty entry still holds back every
+// later beat, because its next entry may update the same pixel.
+function automatic void order_beats(output logic [255:0] beats [$], input int held, int empties, int other,
+                                    bit next_beat, bit dropped, int hold_part, int x, int y, bit swap);
+  logic [255:0] data;
+  logic [63:0]  first;
+  logic [63:0]  second;
+  first  = swap ? make_record(x, y, 5100, 400, 2) : make_record(x, y, 5000, 40, 1);
+  second = swap ? make_record(x, y, 5000, 40, 1) : make_record(x, y, 5100, 400, 2);
+  beats.delete();
+
+  // Contention
+  for (int slot = 0; slot < 4; slot++)
+    data[64*slot +: 64] = slot <= held ?
+                          make_record(PART_COLUMNS * hold_part + 8 + 5 * slot, 5 + 4 * slot, 3000, 50, 1) :
+                          filler_record(dropped);
+  beats.push_back(data);
+
+  // Empty entries
+  for (int beat = 0; beat < empties; beat++) begin
+    for (int slot = 0; slot < 4; slot++)
+      data[64*slot +: 64] = filler_record(dropped);
+    beats.push_back(data);
+  end
+
+  // Updates of (x, y)
+  for (int slot = 0; slot < 4; slot++)
+    data[64*slot +: 64] = slot == held ? first : (slot == other && !next_beat) ? second : filler_record(dropped);
+  beats.push_back(data);
+  if (next_beat) begin
+    for (int slot = 0; slot < 4; slot++)
+      data[64*slot +: 64] = slot == other ? second : filler_record(dropped);
+    beats.push_back(data);
+  end
+endfunction
+
+task automatic order_tile(string what, int held, int empties, int other, bit next_beat, bit dropped,
+                          int hold_part, int x, int y, bit swap);
+  logic [255:0] beats [$];
+  dpr_config_t  cfg;
+  logic [31:0]  word;
+  logic [31:0]  expected;
+  cfg               = default_config();
+  cfg.min_neighbors = 4'd0;
+  order_beats(beats, held, empties, other, next_beat, dropped, hold_part, x, y, swap);
+  arm(cfg);
+  send_tile(beats);
+  wait_drained();
+  word     = egress_beats[PART_COLUMNS * y + x % PART_COLUMNS][32 * (x / PART_COLUMNS) +: 32];
+  expected = swap ? PAIR_SWAPPED : PAIR_IN_ORDER;
+  check(word == expected, $sformatf("%s: pixel (%0d, %0d) leaves as %h, expected %h%s", what, x, y, word,
+                                    expected, word == (swap ? PAIR_IN_ORDER : PAIR_SWAPPED) ?
+                                    ", the updates were merged out of stream order" : ""));
+endtask
+
+task automatic crossbar_order();
+  order_tile("lane 1 behind lane 0, then slots 1 and 2", 1, 1, 2, 1'b0, 1'b0, 1, 70, 2, 1'b0);
+  order_tile("two dropped beats, then slots 1 and 3", 1, 2, 3, 1'b0, 1'b1, 0, 100, 33, 1'b1);
+  order_tile("lane 2 behind two lanes, then slots 2 and 3", 2, 1, 3, 1'b0, 1'b0, 3, 50, 60, 1'b0);
+  order_tile("lane 2 behind two lanes, then slot 0 a beat later", 2, 3, 0, 1'b1, 1'b0, 1, 20, 17, 1'b1);
+  order_tile("lane 3 behind three lanes, then slot 0 a beat later", 3, 1, 0, 1'b1, 1'b0, 2, 77, 40, 1'b0);
+  order_tile("lane 3 behind three lanes, dropped beats, then slot 1", 3, 2, 1, 1'b1, 1'b1, 0, 126, 0, 1'b1);
+endtask
+
 task automatic test_hazards();
   logic [255:0] beats [$];
   logic [255:0] data;
   longint       raster_cycles;
 
+  // Runs first, from the reset state that the crossbar case assumes
+  crossbar_order();
   measure_scatter_overhead();
 
   // R1: one unit sees one pixel, or both pixels of one word, every second
@@ -245,7 +328,9 @@ task automatic test_hazards();
 
   // Coherent raster: whole beats bound for one partition, which fill the
   // update queues. The rate is taken between a short and a long tile, so
-  // that the fixed fill and end-of-tile time cancels.
+  // that the fixed fill and end-of-tile time cancels. The set is taken
+  // before the first beat is sent, because the scatter time counts from the
+  // first accepted beat and the number of register writes varies.
   for (int length = 64; length <= 256; length += 192) begin
     beats.delete();
     for (int beat = 0; beat < length; beat++) begin
@@ -253,7 +338,10 @@ task automatic test_hazards();
         data[64*slot +: 64] = hazard_record((beat / 64) % 4, (4 * beat + slot) % 32, ((4 * beat + slot) / 32) % 64);
       beats.push_back(data);
     end
-    run_tile(identity_config(), beats);
+    arm(identity_config());
+    wait_arm_clear();
+    send_tile(beats);
+    wait_drained();
     if (length == 64)
       raster_cycles = scatter_cycles();
     else
@@ -575,6 +663,65 @@ task automatic test_ctl_reset();
   send_tile(beats);
   wait_drained();
   check_tile_count("after the next tile");
+
+  last_beat_in_reset();
+endtask
+
+// ctl_rst_n falls lead clk edges ahead of the last egress beat and stays low
+// for the minimum length. From about 6 to 21 edges the core sees the tile
+// end while its synchronized copy of the reset is still low.
+task automatic ctl_reset_before_last_beat(int lead);
+  longint last_beat;
+  wait_egress_start();
+  last_beat = egress_first_cycle + TILE_BEATS - 1;
+  while (cycle < last_beat - lead)
+    @(negedge clk);
+  ctl_rst_n = 1'b0;
+  repeat (2 * CTL_RESET_CYCLES) @(negedge clk);
+  ctl_rst_n = 1'b1;
+endtask
+
+// Only the tile that runs through the reset goes uncounted
+task automatic last_beat_in_reset();
+  logic [255:0] beats [$];
+  logic [31:0]  tile_ie;
+  int           completed;
+  string        when;
+  int           leads [6] = '{6, 7, 10, 13, 17, 20};
+
+  // Both ends of the band, and both clk_ctl phases
+  tile_ie = 32'h1 << CTRL_TILE_IE;
+  reg_write(REG_CTRL, tile_ie);
+  shadow_ie = tile_ie;
+  foreach (leads[index]) begin
+    int lead;
+    lead = leads[index];
+    when = $sformatf("with the reset %0d cycles before the last beat", lead);
+
+    // Tile in drain through the reset
+    short_tile(beats, 4);
+    send_tile(beats);
+    arm(random_config(1));
+    completed = tiles_completed;
+    ctl_reset_before_last_beat(lead);
+    wait (tiles_completed == completed + 1);
+    reg_expect(REG_TILE_COUNT, '0, '1, $sformatf("TILE_COUNT %s", when));
+    reg_expect(REG_STATUS, '0, 32'h1 << STATUS_TILE_IRQ, $sformatf("TILE_IRQ %s", when));
+
+    // Next tile, counted with its interrupt
+    reg_write(REG_CTRL, tile_ie);
+    shadow_ie = tile_ie;
+    short_tile(beats, 4);
+    arm(shifted_config(lead % 8));
+    send_tile(beats);
+    wait (tiles_completed == completed + 2);
+    wait_cycles(40);
+    reg_expect(REG_TILE_COUNT, 32'd1, '1, $sformatf("TILE_COUNT of the next tile %s", when));
+    reg_expect(REG_STATUS, 32'h1 << STATUS_TILE_IRQ, 32'h1 << STATUS_TILE_IRQ,
+               $sformatf("TILE_IRQ of the next tile %s", when));
+    check(irq, $sformatf("irq low after the next tile %s", when));
+  end
+  check_tile_count("after the tiles that ended inside a reset");
 endtask
 
 
@@ -1312,6 +1459,7 @@ initial begin : main
 
   case (test_name)
     "core_reset":  watchdog_cycles = 90000;
+    "ctl_reset":   watchdog_cycles = 90000;
     default:       watchdog_cycles = 60000;
   endcase
   fork

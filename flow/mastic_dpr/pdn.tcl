@@ -26,7 +26,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54   -offset 0 -follow
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54   -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 16.2  -offset 4.05
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5  -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5  -offset 3.0
+
+# The M9 pairs repeat five times per 50 um bump pitch and sit 6.6 um and
+# 3.4 um west of each bump column (x = 23.628 + 50k), so every 16 um pad
+# covers two whole straps of its own net. At a 12.5 um pitch a VDD pad
+# covered one VDD strap and a VSS pad two VSS straps.
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.0  -offset 4.868
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stack from the rails to M7 ends in a row of V6 cuts across the M7
