@@ -142,13 +142,14 @@ ROUTE_ECO_CORES ?= 8
 # (46 GB at 8 threads in the first pass): run nothing beside it.
 ROUTE_ROUTE_CORES ?= 14
 
-# The top's database is the fourth repair round's (runs/top_repair4_eco.rst
-# 4), which every later target reads. The fifth round (eco5-mastic_dpr) is
-# not part of it: it has had runs of some checks and no whole run
-# (runs/top_repair4_eco.rst 6).
+# The top's database is the third repair round's, the last of the stages
+# that name no cell of a particular layout, which every later target reads.
+# The fourth and fifth rounds (eco4-mastic_dpr, eco5-mastic_dpr) edit cells
+# and nets by name of the layout routed before commit 0cfe492, so they are
+# not part of it (runs/top_repair4_eco.rst).
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(repair4_eco_done)
+	$(MAKE) --no-print-directory $(repair3_eco_done)
 
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
@@ -196,9 +197,8 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Third repair round (make eco3-mastic_dpr, and part of make eco-mastic_dpr
-# and so of make signoff through the fourth round,
-# runs/top_repair3_eco.rst 7): it reads the second round's extraction and
+# Third repair round (make eco3-mastic_dpr, and the last stage of make
+# eco-mastic_dpr and so of make signoff, runs/top_repair3_eco.rst 7): it reads the second round's extraction and
 # mends slew and capacitance by sizing drivers up, setup by sizing and
 # threshold swaps, with no new cell but hold buffers
 # (REPAIR_ECO_ELECTRICAL=resize) and the flow's dont-use list set; every
@@ -231,7 +231,8 @@ $(repair3_eco_done): $(repair_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mast
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Fourth repair round (make eco4-mastic_dpr, and so part of make signoff):
+# Fourth repair round (make eco4-mastic_dpr, run at commit 238b7d7 on the
+# layout routed before commit 0cfe492, and not part of make signoff):
 # explicit edits from the third
 # round's whole sign-off run and flat timing (flow/mastic_dpr/eco4_edits.tcl:
 # the slew net split, a buffer at a partition output pin, delay at
@@ -269,7 +270,8 @@ $(repair4_eco_done): $(repair3_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mas
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Fifth repair round (make eco5-mastic_dpr): the register whose scan-enable
+# Fifth repair round (make eco5-mastic_dpr, run at commit a24cbd3 on the
+# same layout, and not part of make signoff): the register whose scan-enable
 # pin lies under a VSS via stack, where the fourth round's detailed route
 # left its one marker, moved into the next free gap of its row
 # (flow/mastic_dpr/eco5_edits.tcl); then as the fourth round, with the scan
