@@ -80,6 +80,10 @@ top_repair5_eco          ECO (one       --       --        --     --       --   
                          register
                          moved), not
                          finished
+partition_rebuild_3      routed, GDS,   +18.1    0         +2.56  0        0     48.3   124,028
+                         ECO, whole
+                         signoff
+top_mended               global route   -97.0    -1.66     +15.0  0        --    54     --
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -163,6 +167,13 @@ Records:
   rebuild by make would give, the ``tool:`` rows tried again, and where
   the view and the flat netlist part on the worst flat hold path.
 
+- ``mended_rebuild.rst`` covers both levels built again on a new machine
+  after the crossbar and tile count were mended, the shift mode was made to
+  time ``scan_en`` and the M9 straps were moved: the partition's whole
+  ``signoff`` run (``partition_rebuild_3``) and the top through global
+  routing (``top_mended``), with the cause of its setup miss at the ingress
+  inputs.
+
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``top_repair4_eco.rst`` 4), for the sign-off command's record check.
 
@@ -174,3 +185,5 @@ along the south edge, the ingress macros at the west end of the strip);
 ``mastic_dpr_repair3_eco.png`` is the third round's;
 ``mastic_dpr_eco.png`` and the other ``mastic_dpr_*_eco.png`` come from
 the earlier ECO stages' GDS.
+``mastic_dpr_mended_place.png`` is the placed top on the mended RTL and
+grid, drawn by ``flow/common/layout_image.py``.

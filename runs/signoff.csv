@@ -7,13 +7,13 @@ dpr_partition,cell_area_um2,14922.3
 dpr_partition,core_area_um2,36956.2
 dpr_partition,die_area_um2,37791.4
 dpr_partition,excepted_endpoints,8
-dpr_partition,exceptions,4
+dpr_partition,exceptions,3
 dpr_partition,hold_slack_ns,0.002563
 dpr_partition,period_ns,0.943
 dpr_partition,power_mw,47.0247
 dpr_partition,setup_slack_ns,0.018128
 dpr_partition,synth_cells,115932
-dpr_partition,timed_endpoints,35372
+dpr_partition,timed_endpoints,44012
 dpr_partition,wire_length_um,471093
 mastic_dpr,bench_drain_cycles,2048
 mastic_dpr,bench_scatter_end_ns,2289.7

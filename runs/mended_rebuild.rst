@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. mended_rebuild.rst : both levels rebuilt on the mended RTL and grid
+.. ===========================================================================
+
+==========================================================
+Run record: both levels rebuilt on the mended RTL and grid
+==========================================================
+
+1. Run
+======
+
+The machine that held the routed databases was replaced, so both levels
+were built again from the repository, with ``signoff 1.6d``. The top's RTL
+changed at commit 0cfe492 (crossbar order and the uncounted-tile flag), its
+M9 grid at the same commit and its feed points at commit 64b751b. The
+partition's RTL and flow are those of the earlier builds; only comments of
+its flow SDC changed.
+
+The partition was built with ``make eco-dpr_partition`` at eight threads:
+2 h 35 min from synthesis to the hold ECO (placement 23 minutes, clock tree
+and its repair 19, global route with its repair 37, detailed route 46,
+finish, hold ECO and GDS about 20). Its views were written with ``make
+views-dpr_partition``, one corner a session. The top was synthesized and
+placed at eight threads on views of the placed partition
+(``make place-mastic_dpr``), then taken through the clock tree and global
+routing on the routed partition's views with the flow's ``do-cts`` and
+``do-grt``, since the rewritten views make every earlier top stage look out
+of date to the flow's own rules.
+
+A top placement started while the partition's clock tree ran found the
+partition's synthesis out of date (its flow SDC had been edited a minute
+before) and began to synthesize the partition again in the same results
+folder. It was stopped within a minute. It had rewritten
+``1_1_yosys_canonicalize.rtlil`` from the same RTL and replaced the synthesis
+log ``1_2_yosys.log`` with a partial one. The netlist ``1_2_yosys.v`` and
+everything after it are from the first synthesis, and the dates of the two
+rewritten inputs were set back so that the flow does not run the partition
+again.
+
+2. Function
+===========
+
+``signoff run signoff/mastic_dpr.toml --only lock,design,bench,coverage,mutants``
+on commit 0cfe492 passed every check: bench 16 of 16, coverage, and mutants
+29 of 30 (all) and 19 of 20 (control). The survivors are 28, a multiplier
+sum bit that the arithmetic never sets, and 94, ``busy`` in the
+regularizer's ``accept_start``, which is survivor 95 of the earlier draws
+under a number shifted by one (argued equivalent in commit c264d42).
+
+The two new bench cases fail on the RTL before commit 0cfe492 and pass on
+it:
+
+.. code-block:: text
+
+   hazards:   BENCH FAIL: lane 1 behind lane 0, then slots 1 and 2: pixel (70, 2)
+              leaves as 13910093, expected 13910097, the updates were merged
+              out of stream order
+   ctl_reset: register 0x08 TILE_COUNT of the next tile with the reset 6 cycles
+              before the last beat reads 00000000, expected 00000001
+
+3. Partition
+============
+
+The partition came out as in ``partition_rebuild.rst``, to the figure: the
+same 3,164 and 246 hold buffers, 0 router violations after the last pass,
+and the hold ECO's one swap of ``input552`` (setup +18.13 ps at SS, hold
++2.75 ps at FF in the ECO's own timing).
+
+``signoff run signoff/dpr_partition.toml -j 6 --record`` on the patched
+database ended SIGNOFF OPEN with 25 checks passed and ``size`` and ``rtl``
+open, the two rows of ``signoff/pending``. Every figure but two equals the
+earlier run's: setup +18.1 ps at SS, hold +2.56 ps at FF, drop 0.54%,
+power 47.0 mW, utilization 48.3%, mutants 100% and 95%.
+
+The shift mode now leaves ``scan_en`` free, so its paths are timed. The
+run timed 44,012 endpoints against 35,372 before, and counted three
+exceptions against four (the case analysis is gone). The 8,640 paths from
+``scan_en`` end at the scan-enable pins of the scan flops and the clock
+gates' test enables. Their worst slacks, read from the run's timing
+tables (``timing/shift/CORNER/sta.tsv``), are below.
+
+============ ============ ============
+Corner       Setup (ps)   Hold (ps)
+============ ============ ============
+SS           +3,840.7     +36.4
+FF           +4,297.4     +18.7
+============ ============ ============
+
+The worst shift setup path of the whole partition now starts at
+``scan_en`` (+3,840.7 ps at SS against +4,702 ps before), and shift hold is
+still set by ``upd_in_data[40]`` (+2.56 ps at FF).
+
+4. Top
+======
+
+The top's synthesis took 39 seconds, global placement 18 minutes, the
+clock tree with its repair 11 minutes and global routing with its repair
+23 minutes.
+
+The floorplan lays the new M9 pairs at 10 um pitch. ``scripts/power_sources.py``
+read on it 64 VDD and 64 VSS bumps, each pad over two whole straps of its
+own net, and wrote 640 feed points for each net (320 VDD and 640 VSS on the
+old grid). The partition's landings did not change.
+
+.. code-block:: text
+
+   power_sources: 64 VDD and 64 VSS bumps at 50 um over 797.256 x 375.84 um, each pad over 2 straps of its net
+
+The flow's figures are at SS for setup and FF for hold, with placement
+parasitics up to the tree and global-route parasitics after it.
+
+=================================== ============== ============== ==============
+Figure                              Placed         Clock tree     Global route
+=================================== ============== ============== ==============
+Utilization (flow's figure)         54%            54%            54%
+Worst setup after the stage         -27.5 ps       -3.84 ps       -97.0 ps
+Setup TNS after the stage           -0.52 ns       -0.004 ns      -1.66 ns
+Worst hold after repair             --             +14.4 ps       +15.0 ps
+Hold buffers added                  --             6,610          1,918
+Overflow                            --             --             0 (3.89% used)
+=================================== ============== ============== ==============
+
+The tree came out as on the earlier builds: registers' mean 957.7 ps at SS
+and 570.9 ps at FF, partition pins 552 to 555 ps and 335 to 337 ps against
+a view insertion of 390.8 ps and 224.0 ps, both port columns within 13.2 ps
+of the mean.
+
+The placed worst path runs from ``g_lane[0].u_queue/head_tag[2]`` through
+the crossbar's eligibility and grant logic to ``pop_entry[0]`` and the
+queue's head register. One ``AOI211x1`` in it drives 12.2 fF at 283 ps
+slew. The tree's repair met it.
+
+Global routing's repair ended at +0.60 ps setup and +15.0 ps hold on its
+own parasitics. The report after the incremental route that follows reads
+-97.0 ps (TNS -1.66 ns) and 14 pins over the 320 ps slew limit, the worst
+the D pin of ``u_ingress/empty`` at 449 ps. The worst path is an input port
+path, ``s_axis_tdata[230]`` to ``u_ingress/write_data[230]``, through 13
+hold buffers. The worst register-to-register path misses by 5.83 ps
+(``u_core_control.march_start`` to ``g_buffer[3].u_regfile/write_data_q[40]``).
+
+A timing session of its own on ``5_1_grt.odb`` with global-route
+parasitics (``mended_rebuild/grt_probe.tcl`` and ``grt_probe2.tcl``, run
+through the flow's ``run`` target with ``RUN_SCRIPT``) listed the 40 worst setup endpoints at SS: all are ingress
+write data registers fed straight from ``s_axis_tdata`` (bits 217 to 252
+and 41 to 54), from -97.0 to -11.5 ps. Their hold paths at FF show the
+cause. The input delay counts from the reference register at the mean,
+whose clock arrives at 563.9 ps with the early derate. The port column's
+clock arrives at 688.6 ps through the west branch with the late derate,
+and no reconvergence credit applies to an input delay. Without the
+derates the column is about 62 ps later than the reference, where the
+tree's repair had left it 0.2 ps from the mean on placement parasitics.
+Hold repair therefore built chains of about 130 ps (13 buffers) on the
+stream inputs, which cost about 500 ps at SS.
+
+.. code-block:: text
+
+   fast, hold: clock network delay (propagated)   563.9  input external delay
+               clk_port_west_leaf_14/Y             687.8
+               u_ingress/write_data[230]/CLK       688.6
+               slack                               +72.3 (MET) after 13 hold buffers
+
+Excerpts of the partition's verdict lines, the top's tree, its global
+route report and the probes' paths are in ``mended_rebuild/``, and the
+placed top is pictured in ``mastic_dpr_mended_place.png``.
+
+5. Not done
+===========
+
+* The top's detailed route, GDS and ``signoff`` run, and so its drop on
+  the new grid, its shift-mode timing of ``scan_en`` and the own checks
+  that read its final netlist. Detailed routing was not started, since the
+  global route ends 97 ps short of setup and could not have finished
+  inside the session.
+* The west port branch is not balanced again on global-route parasitics
+  before hold repair. The earlier builds met the same chains on the
+  ingress inputs (``top_route.rst`` 3) and mended them by later ECO rounds.
+* ``make check-placed-mastic_dpr`` fails on the D pins of the four reset
+  synchronizers' first stages, which the flow SDC leaves unconstrained
+  (the sign-off SDCs bound them with ``set_max_delay``). That check was run
+  on the top here for the first time; CI runs it on the partition only.
+* The ``tool:`` rows of the top (``rtl``, ``equiv``) were not tried again:
+  ``signoff run signoff/mastic_dpr.toml --only rtl`` stops at once, since it
+  reads the top's ``6_final.odb``, which this build has not reached.
