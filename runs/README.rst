@@ -84,6 +84,7 @@ partition_rebuild_3      routed, GDS,   +18.1    0         +2.56  0        0    
                          ECO, whole
                          signoff
 top_mended               global route   -97.0    -1.66     +15.0  0        --    54     --
+top_mended_sized         global route   +0.01    0         +15.0  0        --    54     --
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -171,8 +172,8 @@ Records:
   after the crossbar and tile count were mended, the shift mode was made to
   time ``scan_en`` and the M9 straps were moved: the partition's whole
   ``signoff`` run (``partition_rebuild_3``) and the top through global
-  routing (``top_mended``), with the cause of its setup miss at the ingress
-  inputs.
+  routing (``top_mended``, and ``top_mended_sized`` with the port columns'
+  delay stages sized on a trial route).
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``top_repair4_eco.rst`` 4), for the sign-off command's record check.

@@ -159,8 +159,65 @@ stream inputs, which cost about 500 ps at SS.
                u_ingress/write_data[230]/CLK       688.6
                slack                               +72.3 (MET) after 13 hold buffers
 
-Excerpts of the partition's verdict lines, the top's tree, its global
-route report and the probes' paths are in ``mended_rebuild/``, and the
+4.1 Port columns sized on a trial route
+---------------------------------------
+
+``flow/mastic_dpr/grt_balance.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) routes the
+top once, measures each port column's mean clock arrival against the
+registers' mean at both corners, routes again with four stages fewer, and
+sets the stage count that the two points give (``FLW-0972``). A first
+version routed the changed nets incrementally, and the stage's repair then
+stopped on ``EST-0104`` (inconsistent parasitics state); the version kept
+routes the whole top again for each trial. Global routing was run again
+with it from the same tree database.
+
+.. code-block:: text
+
+   [INFO FLW-0972] west port column: 7 delay stages, offsets slow +15.3, fast +12.3 ps; now 6, offsets slow -15.1, fast -4.4 ps
+   [INFO FLW-0972] east port column: 8 delay stages, offsets slow +18.0, fast +6.5 ps; now 7, offsets slow -23.1, fast -17.7 ps
+
+The east column read +31.9 and +17.4 ps on the first version's trial route
+and +18.0 and +6.5 ps on this one's: two routes of the same database differ
+by as much as a stage (about 30 ps at SS), so the linear sizing took the
+east column past the mean. The table compares the stage's results.
+
+=================================== ================ ================
+Figure                              Global route     Global route,
+                                                     columns sized
+=================================== ================ ================
+Worst setup after the stage         -97.0 ps         +0.01 ps
+Setup TNS after the stage           -1.66 ns         0
+Worst hold after repair             +15.0 ps         +15.0 ps
+Hold endpoints before repair        789              675
+Hold buffers added                  1,918            1,011
+Pins over the slew limit            14               18
+Overflow                            0                0
+=================================== ================ ================
+
+The column probe (``mended_rebuild/column_probe.tcl``) on the two
+finished databases reads the columns' offsets from the mean with
+global-route parasitics:
+
+=========== ================ ================
+Column      Global route     Columns sized
+=========== ================ ================
+West, SS    +48.3 ps         +40.3 ps
+West, FF    +38.4 ps         +38.8 ps
+East, SS    +14.8 ps         -15.9 ps
+East, FF    +5.1 ps          -11.4 ps
+=========== ================ ================
+
+The west column ends about 55 ps later than on the trial route at SS and
+43 ps later at FF, so the stage's repairs and incremental routes (hold
+buffers around the west column) move it, and the sizing hardly changes it
+at the end. Why the repair then needed fewer hold buffers and met setup has
+not been established. The database is fit for detailed routing (no
+overflow, setup and hold met on the flow's parasitics); the 18 slew pins,
+the worst the D pin of ``u_ingress/empty`` at 449 ps, are left to the later
+repairs.
+
+Excerpts of the partition's verdict lines, the top's tree, both global
+route reports and the probes' output are in ``mended_rebuild/``, and the
 placed top is pictured in ``mastic_dpr_mended_place.png``.
 
 5. Not done
@@ -168,12 +225,12 @@ placed top is pictured in ``mastic_dpr_mended_place.png``.
 
 * The top's detailed route, GDS and ``signoff`` run, and so its drop on
   the new grid, its shift-mode timing of ``scan_en`` and the own checks
-  that read its final netlist. Detailed routing was not started, since the
-  global route ends 97 ps short of setup and could not have finished
+  that read its final netlist. Detailed routing was not started, since it
+  took over two hours on the earlier layout and could not have finished
   inside the session.
-* The west port branch is not balanced again on global-route parasitics
-  before hold repair. The earlier builds met the same chains on the
-  ingress inputs (``top_route.rst`` 3) and mended them by later ECO rounds.
+* The west port column still ends about 40 ps after the registers' mean on
+  global-route parasitics. What moves it during the stage's repairs has
+  not been traced.
 * ``make check-placed-mastic_dpr`` fails on the D pins of the four reset
   synchronizers' first stages, which the flow SDC leaves unconstrained
   (the sign-off SDCs bound them with ``set_max_delay``). That check was run

@@ -114,6 +114,8 @@ export PLACE_DENSITY                = 0.60
 # constraints are read again and timing is repaired.
 export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/mastic_dpr/cts_setup.tcl
 export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/mastic_dpr/cts_repair.tcl
+# The port columns' delay stages are sized again on a trial global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/mastic_dpr/grt_balance.tcl
 export PARTITION_SLOW_LIB   = $(BLOCK_SLOW_LIBS)
 export PARTITION_FAST_LIB   = $(BLOCK_FAST_LIBS)
 
