@@ -280,8 +280,11 @@ The table lists every finding in the order in which it was raised.
 
 The covers have reached the state below. Bench, coverage and mutant runs
 were made by ``signoff`` on the partition's configuration, which runs the
-top's bench with the partition where it stands, and the implementation runs
-are recorded in ``runs/``.
+top's bench with the partition where it stands, and on the top's RTL. The
+implementation runs are recorded in ``runs/``. The top's layout covers
+come from the layout routed before commit 0cfe492, on the RTL and M9 grid
+of that time. The top of this commit has reached global routing only
+(``runs/mended_rebuild.rst``).
 
 ========================================== ===============================
 Cover                                      State
@@ -289,92 +292,36 @@ Cover                                      State
 Bench runs named above (all twelve)        pass on RTL and on the
                                            partition's synthesized and
                                            final netlists
-Coverage and mutants                       pass; the top's draw kills
-                                           29 of 30 and 19 of 20, the
-                                           rest argued equivalent
-Placement of both levels                   made, setup met at SS
-Sign-off runs for R10, R12, R13, R15 to    partition run made on the
-R17 and R22 at the partition               rebuilt database after the
-                                           hold ECO: power, IR, grid,
-                                           macros, sdc, clocks, slack and
-                                           electrical pass
-Sign-off runs for R10, R11, R14 and R17    second run on the routed top
-at the top                                 after its ECO stage
-                                           (``runs/top_eco.rst``): power
-                                           measured over the scatter
-                                           window; port register skew
-                                           passes; ir not computed, since
-                                           the ingress macros' supply is
-                                           cut off (grid); hold open.
-                                           Partial run on the route-mode
-                                           ECO database
-                                           (``runs/top_route_eco.rst``):
-                                           grid passes, ir 3.16% VDD and
-                                           2.76% VSS (bar 1.8%), hold
-                                           met at SS and TT, -1.6 ps at
-                                           FF; setup -367.5 ps at SS.
-                                           Whole run on the same
-                                           database
-                                           (``runs/top_repair_eco.rst``
-                                           2): every check made; drc,
-                                           lvs, grid, clocks, power and
-                                           the rest pass; slack,
-                                           electrical, routing (5 M3
-                                           faults), ir and the tool rows
-                                           open. IR traced (section 3)
-                                           and mapped at 1.25 times
-                                           peak: 4.62% in all on VDD.
-                                           Partial run after the repair
-                                           round (section 5 there):
-                                           setup -150.5 ps at SS, hold
-                                           -1.3 ps at FF, clocks, lvs
-                                           and grid pass. Whole run on
-                                           that database
-                                           (``runs/top_repair3_eco.rst``
-                                           2): 22 checks pass, drc
-                                           among them; slack,
-                                           electrical, routing (23 M3
-                                           faults), ir and the tool
-                                           rows open. Whole run on the
-                                           third repair round's
-                                           database (section 7 there):
-                                           setup and hold met at every
-                                           corner; electrical (20 pins
-                                           at FF), routing (2 M3
-                                           faults), ir and the tool
-                                           rows open. Whole run on the
-                                           fourth round's database
-                                           (``runs/top_repair4_eco.rst``
-                                           4): 24 checks pass,
-                                           electrical among them;
-                                           routing (1 M3 fault), ir
-                                           and the tool rows open
-Clock offset of ``clk_ctl`` (R14)          -3.3 ps at SS and -6.1 ps at
-                                           FF against ``clk`` (top
-                                           registers' means) in
-                                           ``scripts/flat_timing.sh`` on
-                                           the ECO database
-                                           (``runs/top_eco.rst``); -3.7
-                                           and -6.5 ps on the third
-                                           repair round's
-                                           (``runs/top_repair3_eco.rst``
-                                           8); -2.9 and -5.9 ps on the
-                                           fourth's
-                                           (``runs/top_repair4_eco.rst``
-                                           5)
+Coverage and mutants                       pass; the partition's draw
+                                           kills 30 of 30 and 19 of 20,
+                                           the top's 29 of 30 and 19 of
+                                           20, the rest argued
+                                           equivalent
+Placement of both levels                   made; the top's global route
+                                           meets setup and hold
+Sign-off runs for R10, R12, R13, R15 to    whole run on the partition
+R17 and R22 at the partition               after its hold ECO: every
+                                           check passes but size and
+                                           rtl, with ``scan_en`` timed
+                                           in shift
+Sign-off runs for R10, R11, R14, R15 and   not made on this commit's top.
+R17 at the top                             The earlier layout's whole
+                                           run (``runs/top_repair4_eco.rst``
+                                           4) passed 24 checks, with
+                                           routing (1 M3 fault), ir and
+                                           the tool rows open
+Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
+                                           FF against ``clk`` at the
+                                           new top's tree, placement
+                                           parasitics
+                                           (``runs/mended_rebuild.rst``
+                                           4)
 Scan shift, four-state and latency scripts pass on both levels' final
-                                           netlists (``runs/top_eco.rst``,
-                                           and again on the route-mode
-                                           database,
-                                           ``runs/top_route_eco.rst``,
-                                           and on the third repair
-                                           round's,
-                                           ``runs/top_repair3_eco.rst``
-                                           8, and the fourth's,
-                                           ``runs/top_repair4_eco.rst``
-                                           5)
-Utilization script (R18)                   run on both final databases:
-                                           partition 48.3% (fails its
-                                           53%), top 53.9%
-                                           (``runs/top_eco.rst``)
+                                           netlists of the earlier
+                                           layout
+                                           (``runs/top_repair4_eco.rst``
+                                           5); not run on this commit's
+                                           top
+Utilization script (R18)                   partition 48.3% (fails its
+                                           53%), top 54% at placement
 ========================================== ===============================
