@@ -241,7 +241,8 @@ partition pins) and 0.6% for a partition (its pins to its cells). The top grid
 has M1 and M2 rails in the strip, M7 straps at 20 um pitch at most that land
 on the partitions' M6, and dense M8 and M9 straps fed by one 50 um bump array
 with VDD and VSS on alternate sites, each bump modelled as feed points on the
-M9 straps under a 16 um pad. The partition's IR run feeds it where the top's
+M9 straps under a 16 um pad. The M9 pairs repeat five times per bump pitch
+(10 um), placed so that every pad covers two whole straps of its own net. The partition's IR run feeds it where the top's
 M7 lands on its M6. Every macro has a macro grid that reaches its M4 supply
 pins.
 
