@@ -225,9 +225,12 @@ placed top is pictured in ``mastic_dpr_mended_place.png``.
 
 * The top's detailed route, GDS and ``signoff`` run, and so its drop on
   the new grid, its shift-mode timing of ``scan_en`` and the own checks
-  that read its final netlist. Detailed routing was not started, since it
-  took over two hours on the earlier layout and could not have finished
-  inside the session.
+  that read its final netlist. Detailed routing (``do-5_2_route``, eight
+  threads) was started on the sized global route and stopped at the
+  landing, 61 minutes in, halfway through its second pass: 13,672
+  violations after the first pass (16,255 on the earlier layout,
+  ``top_route.rst`` 4) and 7,872 at half of the second
+  (``mended_rebuild/top_detailed_route_partial.txt``). It left no database.
 * The west port column still ends about 40 ps after the registers' mean on
   global-route parasitics. What moves it during the stage's repairs has
   not been traced.
