@@ -216,6 +216,62 @@ overflow, setup and hold met on the flow's parasitics); the 18 slew pins,
 the worst the D pin of ``u_ingress/empty`` at 449 ps, are left to the later
 repairs.
 
+4.2 What moves the west column
+------------------------------
+
+A later session traced the branches on the sized database
+(``5_1_grt.odb``, columns sized) with ``mended_rebuild/branch_probe.tcl``
+(clock arrival at each branch buffer's input at SS, on placement and on
+global-route parasitics) and ``mended_rebuild/branch_guides.tcl`` (the
+buffers' positions and their nets' guides), both run through the flow's
+``run`` target. Output: ``mended_rebuild/top_grt_branches.txt``.
+
+Both branches leave the trunk's centre near x = 437 um and run west and
+east along the row at y = 200.6 um through eight ``BUFx16f`` repeaters
+about 60 um apart. The global route of the west branch's first two hops
+(``clk_port_west_entry_net`` from x = 437 to 375 um, and
+``clk_port_west_repeater_0_net`` from x = 375 to 314 um) leaves that row:
+each net climbs 25 um north on M5, runs along y = 225.7 um on M4 and comes
+back, about 50 um of wire more than the hop. The east branch's first hop
+jogs 6 um. Per hop, at SS:
+
+=============================== ============ ============ ============
+Hop                             Placement    Global route Change
+=============================== ============ ============ ============
+West entry to repeater 0        45.6 ps      54.8 ps      +9.2 ps
+West repeater 0 to 1            56.3 ps      72.8 ps      +16.5 ps
+West repeater 1 to 2            56.0 ps      60.3 ps      +4.3 ps
+East entry to repeater 0        44.3 ps      42.6 ps      -1.7 ps
+East repeater 0 to 1            53.3 ps      48.4 ps      -4.9 ps
+East repeater 1 to 2            53.0 ps      46.4 ps      -6.6 ps
+Every later hop, both branches  --           --           -2.7 to -12.6 ps
+=============================== ============ ============ ============
+
+From placement to global-route parasitics the registers' mean moves
+113.3 ps earlier (1,112.1 to 998.8 ps), the first leaf of the east column
+89.6 ps and that of the west column 52.7 ps. So two things set the
+column offsets at global route:
+
+* The clock wires' estimate on placement parasitics (M5's resistance for
+  every clock wire) is higher than the global route's, and the tree that
+  feeds the registers' mean gains more from the difference than the long
+  repeater branches, whose delay is mostly their buffers'. This moves both
+  columns about 24 ps later against the mean (east -39.1 to -15.9 ps).
+* The west branch's detour adds 30.0 ps over its first three hops, where
+  the east branch's same hops gain 13.2 ps: 43 ps between them, against
+  the 37 ps by which the west column's first leaf ends later than the
+  east's.
+
+The guides of the trial route that ``grt_balance.tcl`` sized the stages
+on were not written, so whether the detour was already there is not known;
+the trial read the west column at +15.3 ps with seven stages, about 55 ps
+earlier than the final route with six. The detour lies where M4 along the
+trunk's row is taken between x = 315 and 437 um. A route of the branch's
+nets that the repairs cannot move (a routing layer range of M5 and up for
+the branch nets, or the branch's buffers placed off that row) would remove
+it; neither was tried, since detailed routing had started on this
+database.
+
 Excerpts of the partition's verdict lines, the top's tree, both global
 route reports and the probes' output are in ``mended_rebuild/``, and the
 placed top is pictured in ``mastic_dpr_mended_place.png``.
@@ -232,8 +288,10 @@ placed top is pictured in ``mastic_dpr_mended_place.png``.
   ``top_route.rst`` 4) and 7,872 at half of the second
   (``mended_rebuild/top_detailed_route_partial.txt``). It left no database.
 * The west port column still ends about 40 ps after the registers' mean on
-  global-route parasitics. What moves it during the stage's repairs has
-  not been traced.
+  global-route parasitics. Section 4.2 gives the cause that a later session
+  traced (a 25 um detour of the west branch's first two hops, and the
+  difference between the estimates of the main tree and of the repeater
+  branches); it is not mended.
 * ``make check-placed-mastic_dpr`` fails on the D pins of the four reset
   synchronizers' first stages, which the flow SDC leaves unconstrained
   (the sign-off SDCs bound them with ``set_max_delay``). That check was run
