@@ -54,7 +54,18 @@ define stage_rule
 $(1)-$(2): macro-libs $(if $(filter mastic_dpr,$(2)),$(PARTITION_VIEWS))
 	$$(call orfs,$(2)) $(1)
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(level)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(if $(filter mastic_dpr,$(level)),route),$(STAGES)),$(eval $(call stage_rule,$(stage),$(level)))))
+
+# The top's detailed route runs at 14 threads, its other stages at the flow's
+# eight (flow/common/asap7.mk): 1 h 26 min and 41.7 GB at its peak
+# (runs/mended_route.rst 1). Run nothing large beside it. A run repeats
+# exactly only at the same thread count.
+TOP_ROUTE_CORES ?= 14
+.PHONY: route-mastic_dpr
+route-mastic_dpr: macro-libs $(PARTITION_VIEWS)
+	$(call orfs,mastic_dpr) grt
+	$(call orfs,mastic_dpr) route NUM_CORES=$(TOP_ROUTE_CORES)
+finish-mastic_dpr: route-mastic_dpr
 
 # One session for each corner: with several loaded, write_timing_model gives
 # the fast view the slow clock-to-output and hides hold misses at the top.
@@ -101,11 +112,82 @@ $(hold_eco_done): $(call results,dpr_partition)/5_route.odb flow/common/hold_eco
 abstract-dpr_partition: eco-dpr_partition
 
 # ----------------------------------------------------------------------------
-# Top timing ECO
+# Top ECO
 # ----------------------------------------------------------------------------
 
-# The top's routed database is mended by scripted ECO stages.
-# flow/mastic_dpr/route_eco.tcl runs twice. Its swap mode renames nets that
+# The top's routed database is mended by scripted ECO stages
+# (runs/mended_route.rst):
+#   1. flow/mastic_dpr/route_eco.tcl in swap mode extracts the wiring
+#      (6_1_eco.spef) and balances the long clock branches by threshold
+#      swaps of their own cells, with no wire change: the port columns to
+#      the registers' mean, and the register files' clock pins to
+#      ROUTE_ECO_MACRO_LEAD ps before it (their view's hold time).
+#      eco_apply.tcl replays the swaps on the database as routed.
+#   2. flow/mastic_dpr/repair_eco.sh (round "mend") on that extraction:
+#      slew and capacitance by sizing drivers up, setup by sizing and
+#      threshold swaps, hold by buffers; the touched nets and the scan nets
+#      of registers within 20 um of a changed cell are routed again.
+#   3. flow/common/timing_eco.tcl: threshold swaps on the round's
+#      extraction for the setup and hold misses left.
+#   4. The final report and the GDS; flow/mastic_dpr/gds_cells.py draws the
+#      partition in the streamed GDS as in its own GDS (the flow's merge
+#      adds the shapes of like-named cells together).
+# All read the flow SDC: the func mode's constraints with scan_en left
+# free, so that the shift mode's scan hops are timed for hold in the same
+# session (a hold check compares the same clock edge, so the shift mode's
+# longer period does not change it).
+# With the flow's own drop analysis the top's final report took 21 min 38 s
+# (runs/mended_route.rst 1); signoff's ir and grid checks judge the grid, so
+# the ECO's report leaves it out. Set TOP_REPORT_VARS= to run it.
+TOP_REPORT_VARS ?= PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+branch_eco_done := $(call results,mastic_dpr)/6_1_branch_eco.done
+mend_eco_done   := $(call results,mastic_dpr)/6_1_mend_eco.done
+MEND_ECO_CORES  ?= 14
+
+.PHONY: eco-mastic_dpr
+eco-mastic_dpr: finish-mastic_dpr
+	$(MAKE) --no-print-directory $(mend_eco_done)
+
+$(branch_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl \
+                    flow/mastic_dpr/eco_apply.tcl flow/mastic_dpr/edge_ports.tcl
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco NUM_CORES=8 ROUTE_ECO_MODE=swap \
+	  ROUTE_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc ROUTE_ECO_HOLD_MARGIN=10 \
+	  ROUTE_ECO_DRT_ITERS=12 ROUTE_ECO_MACRO_LEAD=50
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_apply
+	touch $@
+
+$(mend_eco_done): $(branch_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_dpr/repair_eco.sh \
+                  flow/common/timing_eco.tcl flow/mastic_dpr/gds_cells.py
+	REPAIR_ECO_TAG=mend flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(MEND_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_eco.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 5' \
+	  REPAIR_ECO_DONT_USE=1 REPAIR_ECO_DRT_ITERS=10 \
+	  'REPAIR_ECO_REROUTE_PINS=SE SI' REPAIR_ECO_REROUTE_WINDOW=20
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_mend \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_mend_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
+abstract-mastic_dpr: eco-mastic_dpr
+
+# ----------------------------------------------------------------------------
+# Earlier top ECO rounds
+# ----------------------------------------------------------------------------
+
+# The stages below mended the layout routed before commit 0cfe492 (RTL and
+# M9 grid of that time) and ran at the commits that their comments name;
+# they are not part of make eco-mastic_dpr, make signoff or CI. That layout
+# was routed before pdn.tcl gave the ingress macros their M6 straps, so
+# flow/mastic_dpr/route_eco.tcl ran twice there. Its swap mode renames nets that
 # bear an instance's name, mends the V6 arrays, balances the port register
 # branches by threshold swaps and extracts the wiring to 6_1_eco.spef; it
 # writes no database, since extraction drops the router's patches, and
@@ -125,11 +207,8 @@ abstract-dpr_partition: eco-dpr_partition
 # its own GDS (the flow's merge adds the shapes of like-named cells
 # together).
 route_eco_done  := $(call results,mastic_dpr)/6_1_route_eco.done
-# The flow's own drop analysis in the final report stops (PSM-0069) while
-# the ingress macros' supply is cut off from the grid, as on the database
-# routed before pdn.tcl gave them M6 straps; signoff's ir and grid checks
-# judge the grid. Set TOP_REPORT_VARS= to run the flow's analysis.
-TOP_REPORT_VARS ?= PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+# On that layout the flow's own drop analysis in the final report stopped
+# (PSM-0069) while the ingress macros' supply was cut off from the grid.
 timing_eco_done := $(call results,mastic_dpr)/6_1_timing_eco.done
 repair_eco_done := $(call results,mastic_dpr)/6_1_repair_eco.done
 repair3_eco_done := $(call results,mastic_dpr)/6_1_repair3_eco.done
@@ -142,15 +221,11 @@ ROUTE_ECO_CORES ?= 8
 # (46 GB at 8 threads in the first pass): run nothing beside it.
 ROUTE_ROUTE_CORES ?= 14
 
-# The top's database is the third repair round's, the last of the stages
-# that name no cell of a particular layout, which every later target reads.
-# The fourth and fifth rounds (eco4-mastic_dpr, eco5-mastic_dpr) edit cells
-# and nets by name of the layout routed before commit 0cfe492, so they are
-# not part of it (runs/top_repair4_eco.rst).
-.PHONY: eco-mastic_dpr
-eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(repair3_eco_done)
-
+# The route stage and the first three rounds ran at commit 8d1162e
+# (runs/top_route_eco.rst, runs/top_repair_eco.rst,
+# runs/top_repair3_eco.rst); make eco3-mastic_dpr runs them. The fourth and
+# fifth rounds (eco4-mastic_dpr, eco5-mastic_dpr) edit cells and nets of
+# that layout by name (runs/top_repair4_eco.rst).
 $(route_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl flow/mastic_dpr/eco_apply.tcl \
                    flow/mastic_dpr/pdn.tcl flow/mastic_dpr/pdn_vias.tcl
 	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/route_eco.tcl \
@@ -197,9 +272,8 @@ $(repair_eco_done): $(timing_eco_done) flow/mastic_dpr/repair_eco.tcl flow/masti
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
 
-# Third repair round (make eco3-mastic_dpr, and the last stage of make
-# eco-mastic_dpr and so of make signoff, runs/top_repair3_eco.rst 7): it reads the second round's extraction and
-# mends slew and capacitance by sizing drivers up, setup by sizing and
+# Third repair round (make eco3-mastic_dpr, runs/top_repair3_eco.rst 7): it
+# reads the second round's extraction and mends slew and capacitance by sizing drivers up, setup by sizing and
 # threshold swaps, with no new cell but hold buffers
 # (REPAIR_ECO_ELECTRICAL=resize) and the flow's dont-use list set; every
 # touched net and every net on a register's scan-enable or scan-in pin is
@@ -302,8 +376,6 @@ $(repair5_eco_done): $(repair4_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mas
 	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
 	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
 	touch $@
-
-abstract-mastic_dpr: eco-mastic_dpr
 
 # ----------------------------------------------------------------------------
 # Hand-off views

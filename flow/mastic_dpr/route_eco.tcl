@@ -35,7 +35,8 @@
 # ROUTE_ECO_MODE selects how much may change:
 #   swap   no wire and no cell position changes: steps 1 and 3, the V6
 #          arrays mended in place (their metal keeps its outline), the port
-#          branches balanced by threshold swaps of their own cells, one
+#          branches balanced by threshold swaps of their own cells, and with
+#          ROUTE_ECO_MACRO_LEAD set the register files' branch too (3c), one
 #          extraction (6_1_eco.spef). Hold is left to timing_eco.tcl.
 #          Its edits are written to 6_1_eco_edits.tcl and replayed by
 #          eco_apply.tcl on the database as routed, because extraction
@@ -61,6 +62,9 @@
 #   ROUTE_ECO_REROUTE      route mode: all (every signal net routed again on
 #                          its guides) or touched (only the nets of step 4)
 #   ROUTE_ECO_HOLD_MARGIN  hold margin of repair_timing (ps)
+#   ROUTE_ECO_MACRO_LEAD   swap mode: the register files' clock pins are
+#                          balanced to this many ps before the registers'
+#                          mean (3c); unset: their branch is left as it is
 #   ROUTE_ECO_DRT_ITERS    detailed-routing iterations
 #   NUM_CORES              threads
 #   ROUTE_ECO_GRID_ONLY    1: stop after steps 1 and 2 and write nothing (a trial)
@@ -510,6 +514,86 @@ if {$mode eq "swap"} {
     }
     utl::info FLW 979 [format "route_eco: %s port registers: %d branch cells swapped, offsets %s ps" \
       $side $count [join [lmap corner $::env(CORNERS) {format "%s %.1f" $corner [dict get $offsets $corner]}] ", "]]
+  }
+
+  # 3c. Ingress macro branch. cts_repair.tcl sets the register files' clock
+  # pins ROUTE_ECO_MACRO_LEAD ps (their view's hold time) before the
+  # registers' mean, on placement estimates. On the extracted layout of the
+  # mended RTL the register tree came out up to 218 ps earlier than on the
+  # global route's estimate and the macro branch about 60 ps, which left the
+  # macro pins some 25 ps after the mean and their inputs up to 83 ps short
+  # of hold at FF (runs/mended_route.rst 2). The branch's cells (delay
+  # stages, entry, repeaters, then the clock gates) go to the next faster
+  # threshold one at a time while the worst distance from the lead over the
+  # corners falls.
+  if {[env_var_exists_and_non_empty ROUTE_ECO_MACRO_LEAD]} {
+    set lead $::env(ROUTE_ECO_MACRO_LEAD)
+    set macro_pins {}
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+      }
+      foreach pin_name {rclk wclk} {
+        set iterm [$inst findITerm $pin_name]
+        lappend macro_pins [sta::find_pin [$inst getName]/$pin_name]
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            dict set gates [[$driver getInst] getName] [$driver getInst]
+          }
+        }
+      }
+    }
+    if {[llength $macro_pins] == 0 || [dict size $gates] == 0} {
+      utl::error FLW 990 "route_eco: no register file clock pins or clock gates found"
+    }
+    proc macro_distance {offsets lead} {
+      set worst 0.0
+      dict for {corner value} $offsets {
+        set worst [expr {max($worst, abs($value + $lead))}]
+      }
+      return $worst
+    }
+    set offsets [side_offsets $macro_pins]
+    set worst [macro_distance $offsets $lead]
+    utl::info FLW 991 [format "route_eco: register file clock pins: %d, offsets %s ps, aim -%.1f ps" \
+      [llength $macro_pins] [join [lmap corner $::env(CORNERS) {format "%s %.1f" $corner [dict get $offsets $corner]}] ", "] $lead]
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match "clk_macro_delay_*" [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+    set cells [lsort -command {apply {{a b} {string compare [$b getName] [$a getName]}}} $cells]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match "clk_macro_*" $name] && ![string match "clk_macro_delay_*" $name]} {
+        lappend cells $inst
+      }
+    }
+    lappend cells {*}[dict values $gates]
+    set count 0
+    foreach round {1 2} {
+      foreach inst $cells {
+        set old [[$inst getMaster] getName]
+        set new [next_vt_master $inst]
+        if {$new eq ""} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $new
+        set trial [side_offsets $macro_pins]
+        if {[macro_distance $trial $lead] < $worst} {
+          set offsets $trial
+          set worst [macro_distance $trial $lead]
+          incr count
+          lappend swapped [$inst getName]
+        } else {
+          replace_cell [get_cells [$inst getName]] $old
+        }
+      }
+    }
+    utl::info FLW 991 [format "route_eco: register file clock pins: %d branch cells swapped, offsets %s ps" \
+      $count [join [lmap corner $::env(CORNERS) {format "%s %.1f" $corner [dict get $offsets $corner]}] ", "]]
   }
 }
 if {$mode eq "route"} {

@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. mended_route.rst : the top of the mended RTL and grid routed and mended
+.. ===========================================================================
+
+=================================================================
+Run record: the top of the mended RTL and grid, routed and mended
+=================================================================
+
+This record follows ``mended_rebuild.rst``: the same build folder, the
+top's sized global route (``5_1_grt.odb``) and the partition's routed and
+mended database, with ``signoff 1.6d``.
+
+1. Detailed route and finish
+============================
+
+Detailed routing ran with the flow's ``do-5_2_route`` at 14 threads (the
+earlier, stopped attempt ran at eight): 1 h 26 min, 41.7 GB at its peak,
+no violation after its last iteration
+(``mended_route/top_detailed_route.txt``).
+
+=========== ============ =================
+Iteration   Violations   Wire length (um)
+=========== ============ =================
+0           13,672       502,146
+1           1,471        500,917
+2           1,014        500,774
+3           77           500,793
+4 to 7      27, 27, 6, 1 500,791 to 500,798
+8           0            500,793
+=========== ============ =================
+
+Fill cells, the flow's finish stage (``do-5_3_fillcell do-5_route
+do-5_route.sdc do-finish``) and its GDS (``do-gds``) followed. The final
+report, with the flow's own drop analysis, took 21 min 38 s. Its figures,
+on the flow SDC with both corners loaded
+(``mended_route/top_finish_report.txt``):
+
+=================================== ========================================
+Figure                              Final report before any ECO
+=================================== ========================================
+Worst setup                         -65.73 ps (TNS -0.22 ns), slow corner
+Worst hold                          -108.29 ps (TNS -42.7 ns)
+Pins over the 320 ps slew limit     75, the worst 400.95 ps
+Capacitance                         no pin over its limit
+Flow's own worst drop (VDD)         13.4 mV, 2.13% (its own source model,
+                                    not the bump sources that signoff reads)
+=================================== ========================================
+
+2. What the extraction changed
+==============================
+
+``mended_route/final_probe.tcl`` read ``6_final.odb`` with the final SPEF
+for each corner and the flow SDC, and wrote the violating endpoints of each
+corner to text files; the counts below were read from those files (the
+probe's own count line used a pattern that matched no line in that run and
+was mended afterwards, not run again).
+
+================================== ============== ==============
+Hold violators                     SS             FF
+================================== ============== ==============
+Register file data inputs          235            256
+Register file address and enables  61             64
+Ingress port registers, D and SI   238            379
+Other registers, D and SI          72             87
+Partition inputs and others        60             267
+All (worst)                        666 (-108.3)   1,053 (-83.2)
+================================== ============== ==============
+
+The seven setup misses at SS all end at ``u_egress.hop1_valid`` and start
+at a partition's ``pix_valid``, through three placement buffers, the last a
+``BUFx2`` driving 31 fF at 206 ps slew.
+
+``mended_route/branch_final.tcl`` compares the clock arrival along the long
+branches on the global route's estimate (``5_1_grt.odb``) with the final
+SPEF (``mended_route/branch_arrivals.txt``). From the estimate to the
+extraction the register tree became much faster than the hand-built
+branches:
+
+=========================================== =============== ===============
+Clock pin                                   SS: estimate to FF: estimate to
+                                            extraction      extraction
+=========================================== =============== ===============
+A register file register (``read_addr_q``)  1,056.9 to      648.2 to
+                                            838.5 (-218.4)  511.0 (-137.2)
+Register file clock pin (``rclk``)          952.9 to        575.1 to
+                                            890.6 (-62.3)   540.0 (-35.1)
+West port register (``write_data[158]``)    1,034.3 to      634.5 to
+                                            960.2 (-74.1)   592.0 (-42.5)
+Registers' mean (signoff's)                 998.8 to 865.8  600.5 to 513.6
+=========================================== =============== ===============
+
+The trunk ahead of the branches moved by the same 38 ps (SS) and 24 ps
+(FF) for all of them. Of the register's 218 ps at SS, 141 ps lie in the
+register tree below ``clkbuf_regs_0_clk`` and 77 ps ahead of that buffer;
+the branches moved 24 to 36 ps beyond the trunk at SS. Why
+the global route's estimate is so much slower than extraction on the
+register tree was not traced. So the register files' clock pins and both
+port columns came out late against the registers that feed them, which
+gives the hold misses above; and the egress registers on the register tree
+came out early against the partitions that feed them, which gives the
+setup misses.
+
+3. Branch ECO
+=============
+
+``flow/mastic_dpr/route_eco.tcl`` in swap mode gained step 3c: with
+``ROUTE_ECO_MACRO_LEAD`` set, the register files' branch (delay stages,
+entry, repeaters, then the clock gates) goes to faster thresholds, one cell
+at a time, while the worst distance of the register files' clock pins from
+that lead before the top registers' mean falls. The first run stopped at a
+bracket error in the new step, after the two port sides; the second ran to
+its end (``logs/6_1_route_eco.log``, 17 minutes), and
+``eco_apply.tcl`` replayed its 65 swaps on the routed database.
+
+.. code-block:: text
+
+   route_eco: before slow setup   -65.73 ps  hold  -108.29 ps
+   route_eco: before fast setup   316.15 ps  hold   -83.19 ps
+   route_eco: west port registers: 3, offsets slow 99.4, fast 86.5 ps
+   route_eco: west port registers: 32 branch cells swapped, offsets slow -34.5, fast 33.9 ps
+   route_eco: east port registers: 131, offsets slow 55.1, fast 40.7 ps
+   route_eco: east port registers: 18 branch cells swapped, offsets slow -17.6, fast 17.2 ps
+   route_eco: register file clock pins: 8, offsets slow 38.3, fast 39.5 ps, aim -50.0 ps
+   route_eco: register file clock pins: 16 branch cells swapped, offsets slow -90.0, fast -10.1 ps
+   route_eco: branches slow setup   -65.78 ps  hold   -53.56 ps
+   route_eco: branches fast setup   280.11 ps  hold   -66.01 ps
+
+A faster threshold shortens a buffer more at SS than at FF, so the swaps
+cannot bring both corners to the aim: they stop where the two corners lie
+on either side of it. The west side found only 3 of its 260 port registers:
+``edge_groups`` follows a port through at most eight cells, and the global
+route's hold repair had put longer buffer chains on most stream inputs. The
+west offsets above are those three registers'.
