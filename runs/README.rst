@@ -173,7 +173,14 @@ Records:
   time ``scan_en`` and the M9 straps were moved: the partition's whole
   ``signoff`` run (``partition_rebuild_3``) and the top through global
   routing (``top_mended``, and ``top_mended_sized`` with the port columns'
-  delay stages sized on a trial route).
+  delay stages sized on a trial route), and the trace of the west port
+  column's late clock at global route.
+
+- ``mended_route.rst`` covers that top's detailed route, finish and ECO
+  stages (``make eco-mastic_dpr``: branch swaps, the repair round
+  ``mend``, threshold swaps), what the extraction changed against the
+  global route's estimate, and the top's whole ``signoff`` run and own
+  checks on it.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``top_repair4_eco.rst`` 4), for the sign-off command's record check.
@@ -187,4 +194,6 @@ along the south edge, the ingress macros at the west end of the strip);
 ``mastic_dpr_eco.png`` and the other ``mastic_dpr_*_eco.png`` come from
 the earlier ECO stages' GDS.
 ``mastic_dpr_mended_place.png`` is the placed top on the mended RTL and
-grid, drawn by ``flow/common/layout_image.py``.
+grid, drawn by ``flow/common/layout_image.py``, and
+``mastic_dpr_mended_route.png`` the same top after its ECO stages, drawn by
+``flow/common/gds_image.py`` from its final GDS (``mended_route.rst``).

@@ -131,3 +131,69 @@ on either side of it. The west side found only 3 of its 260 port registers:
 ``edge_groups`` follows a port through at most eight cells, and the global
 route's hold repair had put longer buffer chains on most stream inputs. The
 west offsets above are those three registers'.
+
+4. Repair round
+===============
+
+``flow/mastic_dpr/repair_eco.sh`` ran the round ``mend`` at 14 threads on
+the branch stage's extraction (``6_1_eco.spef``), with the options of the
+fourth round of the earlier layout: sizing for slew and capacitance
+(``REPAIR_ECO_ELECTRICAL=resize``), sizing and threshold swaps for setup,
+hold buffers with a 5 ps margin, and the scan-enable and scan-in nets of
+registers within 20 um of a changed cell routed again. In its session:
+
+.. code-block:: text
+
+   repair_eco: resize pass 1, 75 pins over a slew or capacitance limit
+   repair_eco: resize pass 7, 32 pins over a slew or capacitance limit
+   repair_eco: no stronger cell for place10560 (BUFx24_ASAP7_75t_SL)
+   repair_eco: setup    slow setup     5.75 ps  hold   -53.56 ps
+   Inserted 831 hold buffers.
+   repair_eco: hold     slow setup     3.31 ps  hold    17.09 ps
+   repair_eco: hold     fast setup   284.12 ps  hold     5.00 ps
+   repair_eco: 1934 cells added, moved, resized or removed; 3498 nets touched
+   repair_eco: 8171 more nets' wires destroyed on register pins {SE SI}
+
+Sizing alone leaves 32 pins over the slew limit. ``place10560``, at the
+strongest buffer, drives 95 AND-gate inputs spread over 40 um of the west
+edge (x = 5 to 8 um, y = 285 to 324 um); a net that size needs a split, a
+new cell, which this option set does not add.
+
+The round's first detailed route stopped 6 minutes into its third
+iteration (1,764 violations after the second) with ``DRT-1231`` on
+``g_lane[2].u_queue/g_entry[25].value[0]$_DFF_P_/D``, a pin of a net that
+the round had not touched. ``repair_eco.sh`` then started the route again
+from the round's written database with that net's wires destroyed too, as
+it is made to.
+
+The second route ran to its tenth iteration (1 h 45 min; the seventh, a
+"stubborn tiles" iteration, reached 44.9 GB) and left one violation: an M3
+metal spacing between ``VSS`` and ``net10880`` at (297.900, 211.109) um.
+The round's extraction of the routed database read:
+
+.. code-block:: text
+
+   repair_eco: routed   slow setup    -1.06 ps  hold    17.37 ps
+   repair_eco: routed   fast setup   285.00 ps  hold    -3.87 ps
+
+5. Threshold swaps, report and GDS
+==================================
+
+``flow/common/timing_eco.tcl`` on the round's extraction made two swaps
+and could make no more: seven hold endpoints stay inside 0 ps at FF, the
+worst a partition input, ``g_halo[2].u_westward.data[0][35]`` to
+``u_part2``, at -1.31 ps.
+
+.. code-block:: text
+
+   timing_eco: before slow setup    -1.06 ps  hold     8.66 ps
+   timing_eco: before fast setup   280.99 ps  hold    -3.87 ps
+   timing_eco: setup round 1, 1 endpoints below 0.0 ps, 1 swaps
+   timing_eco: hold round 1, 8 endpoints inside 0 ps, 1 swaps
+   timing_eco: hold round 2, 7 endpoints inside 0 ps, 0 swaps
+   timing_eco: after  slow setup     3.73 ps  hold     8.66 ps
+   timing_eco: after  fast setup   280.99 ps  hold    -1.31 ps
+   timing_eco: MISS setup 3.73 ps, hold -1.31 ps after 2 swaps
+
+The final report and the GDS followed (``do-6_report do-gds`` without the
+flow's drop analysis), and ``gds_cells.py`` drew the partition in the GDS.
