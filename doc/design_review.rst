@@ -281,10 +281,10 @@ The table lists every finding in the order in which it was raised.
 The covers have reached the state below. Bench, coverage and mutant runs
 were made by ``signoff`` on the partition's configuration, which runs the
 top's bench with the partition where it stands, and on the top's RTL. The
-implementation runs are recorded in ``runs/``. The top's layout covers
-come from the layout routed before commit 0cfe492, on the RTL and M9 grid
-of that time. The top of this commit has reached global routing only
-(``runs/mended_rebuild.rst``).
+implementation runs are recorded in ``runs/``. The top of this commit is
+routed and mended by its ECO stages (``runs/mended_route.rst``); rows that
+name the earlier layout come from the layout routed before commit 0cfe492,
+on the RTL and M9 grid of that time.
 
 ========================================== ===============================
 Cover                                      State
@@ -297,19 +297,27 @@ Coverage and mutants                       pass; the partition's draw
                                            the top's 29 of 30 and 19 of
                                            20, the rest argued
                                            equivalent
-Placement of both levels                   made; the top's global route
-                                           meets setup and hold
+Placement and routing of both levels       made; the top after its ECO
+                                           stages meets setup (+3.73 ps
+                                           at SS) and misses hold by
+                                           1.31 ps at FF on seven
+                                           endpoints, with three slew
+                                           pins at SS and one M3 router
+                                           fault (``runs/mended_route.rst``
+                                           6)
 Sign-off runs for R10, R12, R13, R15 to    whole run on the partition
 R17 and R22 at the partition               after its hold ECO: every
                                            check passes but size and
                                            rtl, with ``scan_en`` timed
                                            in shift
-Sign-off runs for R10, R11, R14, R15 and   not made on this commit's top.
-R17 at the top                             The earlier layout's whole
-                                           run (``runs/top_repair4_eco.rst``
-                                           4) passed 24 checks, with
-                                           routing (1 M3 fault), ir and
-                                           the tool rows open
+Sign-off runs for R10, R11, R14, R15 and   whole run on this commit's top
+R17 at the top                             (``runs/mended_route.rst`` 6):
+                                           SIGNOFF OPEN with 22 checks
+                                           passed; slack (hold -1.31 ps
+                                           at FF), electrical (3 slew
+                                           pins), routing (1 M3 fault),
+                                           ir (2.81%), levels and the
+                                           tool rows open
 Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            FF against ``clk`` at the
                                            new top's tree, placement
@@ -317,11 +325,12 @@ Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            (``runs/mended_rebuild.rst``
                                            4)
 Scan shift, four-state and latency scripts pass on both levels' final
-                                           netlists of the earlier
-                                           layout
-                                           (``runs/top_repair4_eco.rst``
-                                           5); not run on this commit's
-                                           top
+                                           netlists of this commit's
+                                           layout (``runs/mended_route.rst``
+                                           6); flat timing fails there
+                                           (setup -2.0 ps, hold -12.8 ps
+                                           on boundary paths)
 Utilization script (R18)                   partition 48.3% (fails its
-                                           53%), top 54% at placement
+                                           53%), top 54.0% on its final
+                                           database
 ========================================== ===============================

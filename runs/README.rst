@@ -183,7 +183,7 @@ Records:
   checks on it.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``top_repair4_eco.rst`` 4), for the sign-off command's record check.
+--record`` wrote them (the top's from ``mended_route.rst`` 6), for the sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and

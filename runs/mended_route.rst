@@ -154,10 +154,12 @@ registers within 20 um of a changed cell routed again. In its session:
    repair_eco: 1934 cells added, moved, resized or removed; 3498 nets touched
    repair_eco: 8171 more nets' wires destroyed on register pins {SE SI}
 
-Sizing alone leaves 32 pins over the slew limit. ``place10560``, at the
+Sizing alone leaves 32 pins over the slew limit on the extraction that
+the round reads, taken before its own routing. ``place10560``, at the
 strongest buffer, drives 95 AND-gate inputs spread over 40 um of the west
 edge (x = 5 to 8 um, y = 285 to 324 um); a net that size needs a split, a
-new cell, which this option set does not add.
+new cell, which this option set does not add. On the routed extraction
+``signoff`` finds none of these pins over, and three others (section 6).
 
 The round's first detailed route stopped 6 minutes into its third
 iteration (1,764 violations after the second) with ``DRT-1231`` on
@@ -197,3 +199,109 @@ worst a partition input, ``g_halo[2].u_westward.data[0][35]`` to
 
 The final report and the GDS followed (``do-6_report do-gds`` without the
 flow's drop analysis), and ``gds_cells.py`` drew the partition in the GDS.
+
+6. Whole signoff run and own checks
+===================================
+
+``signoff run signoff/mastic_dpr.toml -j 10 --record`` ran on the
+database that ``make eco-mastic_dpr`` wrote (console output
+``mended_route/mastic_dpr_signoff.txt``), with the partition's views and
+its own run of ``mended_rebuild.rst`` 3, and read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mastic_dpr (not signed off): 22 passed; open: equiv, rtl,
+   routing, ir, slack, electrical, levels; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+============ ======== ========================================================
+Check        Verdict  Figures
+============ ======== ========================================================
+slack        open     setup +3.73 ps at SS, +207.2 ps at TT, +311.3 ps at
+                      FF; hold +10.3 ps at SS, +6.7 ps at TT, -1.31 ps at FF
+                      on 7 of 18,994 endpoints (the partition input from
+                      ``g_halo[2].u_westward.data[0][35]``), the same in
+                      shift mode
+electrical   open     3 pins over the 320 ps slew limit at SS in both
+                      modes: ``place8832/Y`` 378.3 ps, ``place8829/Y`` 322.5
+                      ps, ``place8569/Y`` 322.1 ps
+routing      open     the one M3 spacing fault, ``VSS`` against
+                      ``net10880`` at (297.909, 211.116) um
+ir           open     2.81% on VDD (19.7 mV at ``u_part3``'s centre) and
+                      2.75% on VSS (19.3 mV at ``u_part2``'s centre)
+                      against 1.8%
+equiv, rtl   open     the ``tool:`` rows: the 32 partition ``scan_in`` pins,
+                      the same message as before
+levels       open     the partition's own run is OPEN (size, rtl)
+drc          pass     its items pass on the 608 windows that the deck ran (of
+                      3,040); 418,832 markers lie in the 17 rules that stock
+                      blocks break too and are not judged
+clocks       pass     port register skew 43.9 ps at SS against 47.2 ps (the
+                      worst ``u_ingress/write_data[136]``), 36.7 ps at FF
+power        pass     221.1 mW, each partition counted at its own run's
+                      47.0 mW
+lock, size,  pass     every item; gatesim 24 of 24 items, bench 16 of 16,
+design,               lvs 7 of 7
+structure,
+crossings,
+bench,
+coverage,
+placement,
+parasitics,
+corners,
+grid,
+gatesim,
+exceptions,
+constrained,
+sdc, macros,
+mutants,
+lvs, goals
+============ ======== ========================================================
+
+In shift mode ``scan_en`` is timed: its worst paths end at the
+partitions' ``scan_en`` pins, setup +5,452.1 ps at SS (``u_part0``) and
+hold +27.1 ps at FF (``u_part2``), read from the run's timing tables
+(``timing/shift/CORNER/sta.tsv``).
+
+The drop moved from 3.16% to 2.81% on VDD and stayed at 2.75% on VSS
+(2.76% on the earlier layout). Both worst points are a partition's
+centre, the one point at which the check loads each partition, so the
+partition's whole current runs along its own M6 pin straps to it; the new
+M9 pairs under every pad do not reach that.
+
+``scripts/ir_maps.py`` on the run's drop maps, scaled to 1.25 times the
+peak: 3.52% on VDD and 3.44% on VSS at the top, with the partition's
+0.67% and 0.63%, 4.19% and 4.07% in all against 3% (4.62% on the earlier
+layout).
+
+The own checks on the same databases:
+
+====================================== ========================================
+Check                                  Result
+====================================== ========================================
+``scripts/scan_shift.sh``              pass: 8 chains of the partition (1,079
+                                       to 1,080) and 8 of the top (5,424 to
+                                       5,430 bits, through the partitions)
+``scripts/four_state.sh``              pass, both levels
+``scripts/latency.sh``                 pass: bank read to egress 19 cycles at
+                                       the centre (at most 20), 27 for the
+                                       first read, drain start 31
+``scripts/flat_timing.sh``             fail: setup -2.0 ps at SS
+                                       (``g_lane[3].u_queue/head_payload[40]``),
+                                       hold -12.8 ps at FF (TNS -941.9 ps),
+                                       the same in shift mode; every listed
+                                       hold miss ends inside a partition
+                                       (``u_distribution/rec_data[6]`` to
+                                       ``u_part0/rec_data_q[6]`` the worst)
+``scripts/slvt_share.py``              pass: 16.1% at the top, 32.5% in total
+``scripts/utilization.py --check``     fail on the partition only (48.3%
+                                       against 53%); the top 54.0%
+``scripts/power_sources.py --check``   pass: 640 VDD and 640 VSS points, up
+                                       to date in both configurations
+====================================== ========================================
+
+The flat timing reads the partitions' netlists and SPEF in place of their
+views: the boundary hold that the views give as met, or 1.31 ps short,
+reads up to 12.8 ps short there (``mended_route/top_flat_timing.txt``,
+``top_flat_hold_path.txt``). The simulations' lines are in
+``mended_route/top_own_simulations.txt``.
