@@ -132,6 +132,9 @@ abstract-dpr_partition: eco-dpr_partition
 #   4. The final report and the GDS; flow/mastic_dpr/gds_cells.py draws the
 #      partition in the streamed GDS as in its own GDS (the flow's merge
 #      adds the shapes of like-named cells together).
+#   5. Round "close" (runs/close_route.rst): a second repair round on the
+#      final extraction with a hold margin at the partitions' inputs
+#      (flow/mastic_dpr/close_margins.tcl), then steps 3 and 4 again.
 # All read the flow SDC: the func mode's constraints with scan_en left
 # free, so that the shift mode's scan hops are timed for hold in the same
 # session (a hold check compares the same clock edge, so the shift mode's
@@ -146,7 +149,7 @@ MEND_ECO_CORES  ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(mend_eco_done)
+	$(MAKE) --no-print-directory $(close_eco_done)
 
 $(branch_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl \
                     flow/mastic_dpr/eco_apply.tcl flow/mastic_dpr/edge_ports.tcl
@@ -171,6 +174,72 @@ $(mend_eco_done): $(branch_eco_done) flow/mastic_dpr/repair_eco.tcl flow/mastic_
 	  RUN_LOG_NAME_STEM=6_1_timing_eco_mend \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
 	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_mend_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
+# Round "close" on the mended database (runs/close_route.rst):
+# flow/mastic_dpr/close_margins.tcl raises the partitions' hold checks by
+# 10% in the repair session only, since flat timing read the boundary up to
+# 12.8 ps worse than the views; the three pins over the slew limit are
+# sized up on the final extraction; the net beside the M3 spacing fault is
+# routed again; setup is sized to a 10 ps margin, since flat timing read
+# top-internal paths up to 5.7 ps worse than the top's own timing. Then
+# threshold swaps, the final report and the GDS.
+close_eco_done  := $(call results,mastic_dpr)/6_1_close_eco.done
+CLOSE_ECO_CORES ?= 14
+
+$(close_eco_done): $(mend_eco_done) flow/mastic_dpr/close_margins.tcl
+	REPAIR_ECO_TAG=close flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(CLOSE_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_final.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_EDITS=$(CURDIR)/flow/mastic_dpr/close_margins.tcl \
+	  REPAIR_ECO_REROUTE_NETS=net10880 \
+	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 10' \
+	  REPAIR_ECO_DONT_USE=1 REPAIR_ECO_DRT_ITERS=10 \
+	  'REPAIR_ECO_REROUTE_PINS=SE SI' REPAIR_ECO_REROUTE_WINDOW=20
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_close \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_close_routed.spef
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
+# Round "tidy" on the close round's database (runs/close_route.rst 5):
+# flow/mastic_dpr/tidy_edits.tcl moves the two registers whose scan-enable
+# pins lie under a VSS via stack, where the close round's detailed route
+# left its two M3 markers, sizes up the drivers of the two nets over the
+# slew limit in the sign-off run, and keeps close_margins.tcl; then the
+# repairs (the hold miss of 0.12 ps at a register file input), threshold
+# swaps, the final report and the GDS. It is not part of make
+# eco-mastic_dpr until its whole signoff run is recorded.
+tidy_eco_done  := $(call results,mastic_dpr)/6_1_tidy_eco.done
+TIDY_ECO_CORES ?= 14
+
+.PHONY: eco-tidy-mastic_dpr
+eco-tidy-mastic_dpr:
+	$(MAKE) --no-print-directory $(tidy_eco_done)
+
+$(tidy_eco_done): $(close_eco_done) flow/mastic_dpr/tidy_edits.tcl flow/mastic_dpr/repair_eco.tcl
+	REPAIR_ECO_TAG=tidy flow/mastic_dpr/repair_eco.sh $(call results,mastic_dpr) $(call orfs,mastic_dpr) \
+	  NUM_CORES=$(TIDY_ECO_CORES) \
+	  REPAIR_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_final.spef \
+	  REPAIR_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc REPAIR_ECO_HOLD_MARGIN=5 \
+	  REPAIR_ECO_EDITS=$(CURDIR)/flow/mastic_dpr/tidy_edits.tcl \
+	  'REPAIR_ECO_GRT_ARGS=-allow_congestion -congestion_report_file $(CURDIR)/$(call results,mastic_dpr)/../reports/6_1_tidy_congestion.rpt' \
+	  REPAIR_ECO_ELECTRICAL=resize REPAIR_ECO_SETUP_ARGS='-skip_buffer_removal -setup_margin 10' \
+	  REPAIR_ECO_DONT_USE=1 REPAIR_ECO_DRT_ITERS=10 \
+	  'REPAIR_ECO_REROUTE_PINS=SE SI' REPAIR_ECO_REROUTE_WINDOW=10
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_timing_eco_tidy \
+	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
+	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_tidy_routed.spef
 	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
 	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
 	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds

@@ -65,6 +65,7 @@
 #                           within this many um (in x and y) of a changed
 #                           cell (6_1_TAG_changed.txt, written by the first
 #                           start)
+#   REPAIR_ECO_GRT_ARGS     more options of global_route -end_incremental
 #   NUM_CORES               threads
 #
 # The third round (REPAIR_ECO_TAG=rep3, REPAIR_ECO_ELECTRICAL=resize) reads
@@ -372,7 +373,14 @@ if {!$resume} {
     }
   }
   utl::info FLW 965 "repair_eco: wires of $destroyed nets destroyed for routing again"
-  log_cmd global_route -end_incremental
+  # REPAIR_ECO_GRT_ARGS: more options of the incremental global route's end
+  # (the tidy round: -allow_congestion and -congestion_report_file, since
+  # its end stopped with GRT-0116; see runs/close_route.rst 5)
+  set grt_args {}
+  if {[env_var_exists_and_non_empty REPAIR_ECO_GRT_ARGS]} {
+    set grt_args $::env(REPAIR_ECO_GRT_ARGS)
+  }
+  log_cmd global_route -end_incremental {*}$grt_args
   log_cmd write_db $::env(RESULTS_DIR)/6_1_${tag}_pre_drt.odb
 }
 
