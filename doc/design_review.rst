@@ -282,7 +282,8 @@ The covers have reached the state below. Bench, coverage and mutant runs
 were made by ``signoff`` on the partition's configuration, which runs the
 top's bench with the partition where it stands, and on the top's RTL. The
 implementation runs are recorded in ``runs/``. The top of this commit is
-routed and mended by its ECO stages (``runs/mended_route.rst``); rows that
+routed and mended by its ECO stages (``runs/mended_route.rst``,
+``runs/close_route.rst``); rows that
 name the earlier layout come from the layout routed before commit 0cfe492,
 on the RTL and M9 grid of that time.
 
@@ -298,26 +299,26 @@ Coverage and mutants                       pass; the partition's draw
                                            20, the rest argued
                                            equivalent
 Placement and routing of both levels       made; the top after its ECO
-                                           stages meets setup (+3.73 ps
+                                           stages meets setup (+13.57 ps
                                            at SS) and misses hold by
-                                           1.31 ps at FF on seven
-                                           endpoints, with three slew
-                                           pins at SS and one M3 router
-                                           fault (``runs/mended_route.rst``
-                                           6)
+                                           0.12 ps at FF on one register
+                                           file input, with two slew
+                                           pins on one net at SS and two
+                                           M3 router markers
+                                           (``runs/close_route.rst`` 3)
 Sign-off runs for R10, R12, R13, R15 to    whole run on the partition
 R17 and R22 at the partition               after its hold ECO: every
                                            check passes but size and
                                            rtl, with ``scan_en`` timed
                                            in shift
 Sign-off runs for R10, R11, R14, R15 and   whole run on this commit's top
-R17 at the top                             (``runs/mended_route.rst`` 6):
+R17 at the top                             (``runs/close_route.rst`` 3):
                                            SIGNOFF OPEN with 22 checks
-                                           passed; slack (hold -1.31 ps
-                                           at FF), electrical (3 slew
-                                           pins), routing (1 M3 fault),
-                                           ir (2.81%), levels and the
-                                           tool rows open
+                                           passed; slack (hold -0.12 ps
+                                           at FF), electrical (2 slew
+                                           pins), routing (2 M3
+                                           markers), ir (2.81%), levels
+                                           and the tool rows open
 Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            FF against ``clk`` at the
                                            new top's tree, placement
@@ -326,10 +327,11 @@ Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            4)
 Scan shift, four-state and latency scripts pass on both levels' final
                                            netlists of this commit's
-                                           layout (``runs/mended_route.rst``
-                                           6); flat timing fails there
-                                           (setup -2.0 ps, hold -12.8 ps
-                                           on boundary paths)
+                                           layout (``runs/close_route.rst``
+                                           4); flat timing fails there
+                                           on one register file input
+                                           (hold -0.1 ps), with every
+                                           boundary path met
 Utilization script (R18)                   partition 48.3% (fails its
                                            53%), top 54.0% on its final
                                            database

@@ -181,9 +181,14 @@ Records:
   ``mend``, threshold swaps), what the extraction changed against the
   global route's estimate, and the top's whole ``signoff`` run and own
   checks on it.
+- ``close_route.rst`` covers the second repair round on that database
+  (``close``: a hold margin at the partitions' inputs from a probe of flat
+  against view timing), its whole ``signoff`` run and own checks, and the
+  start of the round ``tidy``.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``mended_route.rst`` 6), for the sign-off command's record check.
+--record`` wrote them (the top's from ``close_route.rst`` 3), for the
+sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
 ``dpr_partition_route.png`` from the routed partition and
@@ -196,4 +201,6 @@ the earlier ECO stages' GDS.
 ``mastic_dpr_mended_place.png`` is the placed top on the mended RTL and
 grid, drawn by ``flow/common/layout_image.py``, and
 ``mastic_dpr_mended_route.png`` the same top after its ECO stages, drawn by
-``flow/common/gds_image.py`` from its final GDS (``mended_route.rst``).
+``flow/common/gds_image.py`` from its final GDS (``mended_route.rst``);
+``mastic_dpr_close_route.png`` is the same top after the round ``close``
+(``close_route.rst``).
