@@ -135,6 +135,9 @@ abstract-dpr_partition: eco-dpr_partition
 #   5. Round "close" (runs/close_route.rst): a second repair round on the
 #      final extraction with a hold margin at the partitions' inputs
 #      (flow/mastic_dpr/close_margins.tcl), then steps 3 and 4 again.
+#   6. Round "tidy" (runs/close_route.rst 5): two registers moved out from
+#      under VSS via stacks, one slew driver sized up, the last hold miss
+#      repaired, then steps 3 and 4 again.
 # All read the flow SDC: the func mode's constraints with scan_en left
 # free, so that the shift mode's scan hops are timed for hold in the same
 # session (a hold check compares the same clock edge, so the shift mode's
@@ -149,7 +152,7 @@ MEND_ECO_CORES  ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(close_eco_done)
+	$(MAKE) --no-print-directory $(tidy_eco_done)
 
 $(branch_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl \
                     flow/mastic_dpr/eco_apply.tcl flow/mastic_dpr/edge_ports.tcl
@@ -217,8 +220,8 @@ $(close_eco_done): $(mend_eco_done) flow/mastic_dpr/close_margins.tcl
 # left its two M3 markers, sizes up the drivers of the two nets over the
 # slew limit in the sign-off run, and keeps close_margins.tcl; then the
 # repairs (the hold miss of 0.12 ps at a register file input), threshold
-# swaps, the final report and the GDS. It is not part of make
-# eco-mastic_dpr until its whole signoff run is recorded.
+# swaps, the final report and the GDS. Its detailed route runs at 14
+# threads, with nothing large beside it.
 tidy_eco_done  := $(call results,mastic_dpr)/6_1_tidy_eco.done
 TIDY_ECO_CORES ?= 14
 
