@@ -299,25 +299,21 @@ Coverage and mutants                       pass; the partition's draw
                                            20, the rest argued
                                            equivalent
 Placement and routing of both levels       made; the top after its ECO
-                                           stages meets setup (+13.57 ps
-                                           at SS) and misses hold by
-                                           0.12 ps at FF on one register
-                                           file input, with two slew
-                                           pins on one net at SS and two
-                                           M3 router markers
-                                           (``runs/close_route.rst`` 3)
+                                           stages meets setup (+13.59 ps
+                                           at SS), hold (+0.31 ps at FF)
+                                           and the slew limit, with one
+                                           M3 router marker left
+                                           (``runs/close_route.rst`` 6)
 Sign-off runs for R10, R12, R13, R15 to    whole run on the partition
 R17 and R22 at the partition               after its hold ECO: every
                                            check passes but size and
                                            rtl, with ``scan_en`` timed
                                            in shift
 Sign-off runs for R10, R11, R14, R15 and   whole run on this commit's top
-R17 at the top                             (``runs/close_route.rst`` 3):
-                                           SIGNOFF OPEN with 22 checks
-                                           passed; slack (hold -0.12 ps
-                                           at FF), electrical (2 slew
-                                           pins), routing (2 M3
-                                           markers), ir (2.81%), levels
+R17 at the top                             (``runs/close_route.rst`` 6):
+                                           SIGNOFF OPEN with 24 checks
+                                           passed; routing (1 M3
+                                           marker), ir (2.81%), levels
                                            and the tool rows open
 Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            FF against ``clk`` at the
@@ -328,10 +324,9 @@ Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
 Scan shift, four-state and latency scripts pass on both levels' final
                                            netlists of this commit's
                                            layout (``runs/close_route.rst``
-                                           4); flat timing fails there
-                                           on one register file input
-                                           (hold -0.1 ps), with every
-                                           boundary path met
+                                           6), and flat timing passes
+                                           there (hold 0.0 ps at its
+                                           worst partition input)
 Utilization script (R18)                   partition 48.3% (fails its
                                            53%), top 54.0% on its final
                                            database

@@ -181,13 +181,14 @@ Records:
   ``mend``, threshold swaps), what the extraction changed against the
   global route's estimate, and the top's whole ``signoff`` run and own
   checks on it.
-- ``close_route.rst`` covers the second repair round on that database
-  (``close``: a hold margin at the partitions' inputs from a probe of flat
-  against view timing), its whole ``signoff`` run and own checks, and the
-  start of the round ``tidy``.
+- ``close_route.rst`` covers the second and third repair rounds on that
+  database (``close``: a hold margin at the partitions' inputs from a
+  probe of flat against view timing; ``tidy``: two registers moved out
+  from under ``VSS`` via stacks), the whole ``signoff`` run and own checks
+  after each.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``close_route.rst`` 3), for the
+--record`` wrote them (the top's from ``close_route.rst`` 6), for the
 sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
@@ -202,5 +203,5 @@ the earlier ECO stages' GDS.
 grid, drawn by ``flow/common/layout_image.py``, and
 ``mastic_dpr_mended_route.png`` the same top after its ECO stages, drawn by
 ``flow/common/gds_image.py`` from its final GDS (``mended_route.rst``);
-``mastic_dpr_close_route.png`` is the same top after the round ``close``
-(``close_route.rst``).
+``mastic_dpr_close_route.png`` and ``mastic_dpr_tidy_route.png`` are the
+same top after the rounds ``close`` and ``tidy`` (``close_route.rst``).

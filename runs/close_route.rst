@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. close_route.rst : the top's repair round "close" and its whole signoff run
+.. close_route.rst : the top's repair rounds "close" and "tidy" and their signoff runs
 .. ===========================================================================
 
-=====================================================================
-Run record: the top's repair round "close" and its whole signoff run
-=====================================================================
+===================================================================================
+Run record: the top's repair rounds "close" and "tidy" and their whole signoff runs
+===================================================================================
 
 This record follows ``mended_route.rst``: the same build folder, the
 mended database that ``make eco-mastic_dpr`` had written there (its whole
@@ -221,14 +221,14 @@ The flat timing's boundary hold moved from -12.8 ps to +0.4 ps at its
 worst: the margin of section 1 did what it was set for. Its setup moved
 from -2.0 ps to +5.5 ps with the round's 10 ps sizing margin.
 
-5. Round "tidy" (started, not recorded here)
-============================================
+5. Round "tidy"
+===============
 
-``flow/mastic_dpr/tidy_edits.tcl`` is the next round: it moves the two
-registers of section 3 east until their ``SE`` strip clears the stack's
-column (to x = 38.988 and 300.186 um), sizes ``place8557`` up one step
-(``BUFx2`` to ``BUFx3``; both slew pins lie on its net), keeps
-``close_margins.tcl``, and lets the repairs mend the register file input.
+``flow/mastic_dpr/tidy_edits.tcl`` moves the two registers of section 3
+east until their ``SE`` strip clears the stack's column (to x = 38.988 and
+300.186 um), sizes ``place8557`` up one step (``BUFx2`` to ``BUFx3``; both
+slew pins lie on its net), keeps ``close_margins.tcl``, and lets the
+repairs mend the register file input. The round was started four times:
 
 - The first start, at 6 threads beside the whole run, sized ``place8557``
   up twice, since both pins name one net. It was stopped, and the script
@@ -238,19 +238,127 @@ column (to x = 38.988 and 300.186 um), sizes ``place8557`` up one step
   met. Where the overflow lies was not read. ``repair_eco.tcl`` gained
   ``REPAIR_ECO_GRT_ARGS``, and the tidy stage passes ``-allow_congestion``
   and a congestion report file, so that detailed routing meets the
-  overflow. The report file was not found after the third start, which
-  warned ``GRT-0115`` and went on: 33 cells changed, 72 nets touched, and
-  2,457 scan nets within 10 um routed again.
-- The third start was stopped in its detailed route's first iteration, to
-  run at 14 threads with nothing beside it (``TIDY_ECO_CORES``). The fourth
-  started from the third's written database (``REPAIR_ECO_RESUME=1``).
+  overflow; no report file was found afterwards.
+- The third warned ``GRT-0115`` and went on: 33 cells changed (30 new
+  ``BUFx2_ASAP7_75t_R`` cells from 23 hold insertions for 34 endpoints,
+  the resized driver, the two moved registers), 72 nets touched, and 2,457
+  scan nets of registers within 10 um routed again. It was stopped in its
+  detailed route's first iteration, to run at 14 threads with nothing
+  large beside it (``TIDY_ECO_CORES``).
+- The fourth started from the third's written database
+  (``REPAIR_ECO_RESUME=1``, the same cells and nets) and ran to its end.
 
-The fourth start's results are not part of any figure here, and ``make
-eco-tidy-mastic_dpr`` is outside ``make eco-mastic_dpr`` until its whole
-run is recorded.
+Its detailed route took 56 min 45 s at 14 threads (peak 29.1 GB):
 
-6. Picture
-==========
+=========== ============ =============
+Iteration   Violations   Time
+=========== ============ =============
+0           3,978        20 min
+1           687          18 min
+2           561          6 min
+3           21           6 min
+4, 5        11, 1        5 min
+6 to 10     1            1 min
+=========== ============ =============
 
-``mastic_dpr_close_route.png`` was drawn by ``flow/common/gds_image.py``
-from the round's final GDS.
+The two markers of section 3 are gone. One is left, of the same class:
+``VSS`` against ``net10844`` at (314.136, 213.809) um, at the M3 pad of the
+``VSS`` stack at x = 313.738 to 314.282 um, above the ``SE`` strip of the
+flipped register ``g_lane[1].u_queue/g_entry[7].value[9]`` at x = 313.578
+um (``close_route/tidy_fault_probe.txt``), one of the scan nets that the
+round routed again. The round's extraction read setup +10.48 ps at SS and
+hold +0.31 ps at FF; the threshold swaps then found nothing to do (setup
++13.37 ps, hold +0.31 ps). The round took 1 h 5 min from the fourth
+start to the GDS.
+
+6. Whole signoff run after the round "tidy"
+===========================================
+
+``signoff run signoff/mastic_dpr.toml -j 9 --record`` ran on the tidy
+round's database (console output ``close_route/tidy_signoff.txt``, 55
+min), with the partition's views and its own run of
+``mended_rebuild.rst`` 3. A first start of it was stopped after four
+minutes: its slack and electrical checks failed only because the pending
+rows ``mastic_dpr:slack`` and ``mastic_dpr:electrical`` had nothing left to
+hold ("remove the row"); the rows were removed and the run started again.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mastic_dpr (not signed off): 24 passed; open: equiv, rtl,
+   routing, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+============ ======== ========================================================
+Check        Verdict  Figures
+============ ======== ========================================================
+slack        pass     setup +13.59 ps at SS, +209.0 ps at TT, +310.9 ps at
+                      FF; hold +10.1 ps at SS, +6.7 ps at TT, +0.31 ps at
+                      FF (the register file input of section 3), the same
+                      in shift mode
+electrical   pass     no pin over a limit; the worst slew 318.8 ps at SS
+                      (``u_distribution/_2090_/A2``), the worst
+                      capacitance 12.8 fF at FF
+routing      open     the one M3 spacing marker of section 5
+ir           open     2.81% on VDD and 2.75% on VSS against 1.8%, at the
+                      same points as before
+equiv, rtl   open     the ``tool:`` rows: the same message, tried again
+levels       open     the partition's own run is OPEN (size, rtl)
+drc          pass     its items pass on the 608 windows that the deck ran (of
+                      3,040); 418,945 markers lie in the 17 rules that stock
+                      blocks break too and are not judged
+clocks       pass     port register skew 44.2 ps at SS against 47.2 ps (the
+                      worst ``u_ingress/write_data[136]``), 36.5 ps at FF
+power        pass     221.1 mW, each partition counted at its own run's
+                      47.0 mW
+lock, size,  pass     every item; gatesim 24 of 24 items, bench 16 of 16,
+design,               lvs 7 of 7
+structure,
+crossings,
+bench,
+coverage,
+placement,
+parasitics,
+corners,
+grid,
+gatesim,
+exceptions,
+constrained,
+sdc, macros,
+mutants,
+lvs, goals
+============ ======== ========================================================
+
+In shift mode ``scan_en`` is timed: setup +5,446.9 ps at SS (``u_part0``)
+and hold +27.0 ps at FF (``u_part2``), read from the run's timing tables.
+The run wrote its figures to ``runs/signoff.csv`` (``--record``), in place
+of those of section 3.
+
+The own checks on the same databases (``close_route/tidy_own_checks.txt``,
+``close_route/tidy_flat_timing.txt``):
+
+====================================== ========================================
+Check                                  Result
+====================================== ========================================
+``scripts/flat_timing.sh``             pass: setup +5.6 ps at SS, hold 0.0 ps
+                                       at FF (``u_part1/halo_from_w_data_q[11]``,
+                                       met by less than 0.05 ps; the register
+                                       file input +0.3 ps), the same in shift
+                                       mode
+``scripts/scan_shift.sh``              pass: 8 + 8 chains (the top's 5,424 to
+                                       5,430 bits)
+``scripts/four_state.sh``              pass, both levels
+``scripts/latency.sh``                 pass: 19 cycles at the centre, 27 for
+                                       the first read, drain start 31
+``scripts/slvt_share.py``              pass: 15.8% at the top, 32.5% in total
+``scripts/utilization.py --check``     fail on the partition only (48.3%
+                                       against 53%); the top 54.0%
+``scripts/power_sources.py --check``   pass
+``scripts/ir_maps.py``                 4.19% on VDD and 4.07% on VSS in all
+                                       at 1.25 x peak, against 3%
+====================================== ========================================
+
+7. Pictures
+===========
+
+``mastic_dpr_close_route.png`` and ``mastic_dpr_tidy_route.png`` were drawn
+by ``flow/common/gds_image.py`` from the final GDS of the round "close" and
+of the round "tidy".

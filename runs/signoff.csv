@@ -19,16 +19,16 @@ mastic_dpr,bench_drain_cycles,2048
 mastic_dpr,bench_scatter_end_ns,2289.7
 mastic_dpr,bench_scatter_records_per_kilocycle,3900
 mastic_dpr,bench_scatter_start_ns,307.271
-mastic_dpr,cell_area_um2,6443.5
+mastic_dpr,cell_area_um2,6445.7
 mastic_dpr,core_area_um2,294592
 mastic_dpr,die_area_um2,299641
 mastic_dpr,excepted_endpoints,24
 mastic_dpr,exceptions,9
-mastic_dpr,hold_slack_ns,-0.000116
+mastic_dpr,hold_slack_ns,0.000313
 mastic_dpr,max_delays_ns,2.829
 mastic_dpr,period_ns,0.943
-mastic_dpr,power_mw,221.122
-mastic_dpr,setup_slack_ns,0.013573
+mastic_dpr,power_mw,221.126
+mastic_dpr,setup_slack_ns,0.013587
 mastic_dpr,synth_cells,29935
 mastic_dpr,timed_endpoints,47350
-mastic_dpr,wire_length_um,503384
+mastic_dpr,wire_length_um,503465
