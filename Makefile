@@ -138,6 +138,9 @@ abstract-dpr_partition: eco-dpr_partition
 #   6. Round "tidy" (runs/close_route.rst 5): two registers moved out from
 #      under VSS via stacks, one slew driver sized up, the last hold miss
 #      repaired, then steps 3 and 4 again.
+#   7. Round "clear" (runs/clear_route.rst): the supply via stack beside
+#      each M3 spacing marker that the tidy round's route left is taken
+#      away below its M7 strap (no signal wire changes), then step 4.
 # All read the flow SDC: the func mode's constraints with scan_en left
 # free, so that the shift mode's scan hops are timed for hold in the same
 # session (a hold check compares the same clock edge, so the shift mode's
@@ -152,7 +155,7 @@ MEND_ECO_CORES  ?= 14
 
 .PHONY: eco-mastic_dpr
 eco-mastic_dpr: finish-mastic_dpr
-	$(MAKE) --no-print-directory $(tidy_eco_done)
+	$(MAKE) --no-print-directory $(clear_eco_done)
 
 $(branch_eco_done): $(call results,mastic_dpr)/5_route.odb flow/mastic_dpr/route_eco.tcl \
                     flow/mastic_dpr/eco_apply.tcl flow/mastic_dpr/edge_ports.tcl
@@ -243,6 +246,30 @@ $(tidy_eco_done): $(close_eco_done) flow/mastic_dpr/tidy_edits.tcl flow/mastic_d
 	  RUN_LOG_NAME_STEM=6_1_timing_eco_tidy \
 	  TIMING_ECO_SDC=$(CURDIR)/constraints/mastic_dpr.flow.sdc TIMING_ECO_HOLD_MARGIN=0 \
 	  TIMING_ECO_HOLD_ROUNDS=24 TIMING_ECO_SPEF=$(CURDIR)/$(call results,mastic_dpr)/6_1_tidy_routed.spef
+	cp $(call results,mastic_dpr)/6_1_fill.odb $(call results,mastic_dpr)/6_1_tidy_fill.odb
+	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
+	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
+	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds
+	mv $(call results,mastic_dpr)/6_final.cells.gds $(call results,mastic_dpr)/6_final.gds
+	touch $@
+
+# Round "clear" on the tidy round's database (runs/clear_route.rst):
+# flow/mastic_dpr/clear_stacks.tcl reads the tidy round's detailed-route
+# markers and, at each M3 spacing marker between a supply via stack's pad
+# and a signal wire, takes away that stack below its M7 strap (M3 to M6
+# pads, V2 to V6 cuts). No signal wire or cell changes, so the wiring,
+# the extraction and the timing stay as the tidy round left them; then the
+# final report and the GDS.
+clear_eco_done := $(call results,mastic_dpr)/6_1_clear_eco.done
+
+.PHONY: eco-clear-mastic_dpr
+eco-clear-mastic_dpr:
+	$(MAKE) --no-print-directory $(clear_eco_done)
+
+$(clear_eco_done): $(tidy_eco_done) flow/mastic_dpr/clear_stacks.tcl
+	$(call orfs,mastic_dpr) run RUN_SCRIPT=$(CURDIR)/flow/mastic_dpr/clear_stacks.tcl \
+	  RUN_LOG_NAME_STEM=6_1_clear_stacks CLEAR_STACKS_IN=6_1_tidy_fill.odb \
+	  CLEAR_STACKS_DRC=$(CURDIR)/$(call results,mastic_dpr)/../reports/6_1_tidy_drc.rpt
 	$(call orfs,mastic_dpr) do-6_report do-gds $(TOP_REPORT_VARS)
 	$(KLAYOUT_PYTHON) flow/mastic_dpr/gds_cells.py $(call results,mastic_dpr)/6_final.gds \
 	  $(call results,dpr_partition)/6_final.gds $(call results,mastic_dpr)/6_final.cells.gds

@@ -107,10 +107,10 @@ reason = "the synchronizers stay out of the chains, so shift sees the same two-f
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched into eight chains after floorplan, so the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched into eight chains after floorplan, so the RTL ties scan_out low; the chains run through the partitions' scan_in pins, which the RTL ties low, and which act only while the partition's scan_en (the top's scan_en, compared as a macro input) is 1"
 
 [[allow]]
 what   = "latch"
