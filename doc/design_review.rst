@@ -283,7 +283,7 @@ were made by ``signoff`` on the partition's configuration, which runs the
 top's bench with the partition where it stands, and on the top's RTL. The
 implementation runs are recorded in ``runs/``. The top of this commit is
 routed and mended by its ECO stages (``runs/mended_route.rst``,
-``runs/close_route.rst``); rows that
+``runs/close_route.rst``, ``runs/clear_route.rst``); rows that
 name the earlier layout come from the layout routed before commit 0cfe492,
 on the RTL and M9 grid of that time.
 
@@ -301,20 +301,19 @@ Coverage and mutants                       pass; the partition's draw
 Placement and routing of both levels       made; the top after its ECO
                                            stages meets setup (+13.59 ps
                                            at SS), hold (+0.31 ps at FF)
-                                           and the slew limit, with one
-                                           M3 router marker left
-                                           (``runs/close_route.rst`` 6)
+                                           and the slew limit, and its
+                                           router check is clean
+                                           (``runs/clear_route.rst`` 3)
 Sign-off runs for R10, R12, R13, R15 to    whole run on the partition
 R17 and R22 at the partition               after its hold ECO: every
                                            check passes but size and
                                            rtl, with ``scan_en`` timed
                                            in shift
 Sign-off runs for R10, R11, R14, R15 and   whole run on this commit's top
-R17 at the top                             (``runs/close_route.rst`` 6):
-                                           SIGNOFF OPEN with 24 checks
-                                           passed; routing (1 M3
-                                           marker), ir (2.81%), levels
-                                           and the tool rows open
+R17 at the top                             (``runs/clear_route.rst`` 3):
+                                           SIGNOFF OPEN with 27 checks
+                                           passed; ir (2.81%) and
+                                           levels open
 Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            FF against ``clk`` at the
                                            new top's tree, placement
@@ -323,8 +322,8 @@ Clock offset of ``clk_ctl`` (R14)          -0.1 ps at SS and -7.9 ps at
                                            4)
 Scan shift, four-state and latency scripts pass on both levels' final
                                            netlists of this commit's
-                                           layout (``runs/close_route.rst``
-                                           6), and flat timing passes
+                                           layout (``runs/clear_route.rst``
+                                           4), and flat timing passes
                                            there (hold 0.0 ps at its
                                            worst partition input)
 Utilization script (R18)                   partition 48.3% (fails its

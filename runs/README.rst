@@ -186,9 +186,15 @@ Records:
   probe of flat against view timing; ``tidy``: two registers moved out
   from under ``VSS`` via stacks), the whole ``signoff`` run and own checks
   after each.
+- ``clear_route.rst`` covers the stage ``clear`` on the tidy round's
+  database (the ``VSS`` via stack beside the last M3 marker taken away),
+  the class of that marker, and the whole ``signoff`` run (the router
+  check clean, ``rtl`` and ``equiv`` proved with the partitions' ``scan_in``
+  pins held) and own checks after it.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
---record`` wrote them (the top's from ``close_route.rst`` 6), for the
+--record`` wrote them (the top's from ``close_route.rst`` 6, which the run
+of ``clear_route.rst`` 3 wrote again unchanged), for the
 sign-off command's record check.
 
 Pictures of placed levels are kept beside the records as PNG files, with
@@ -204,4 +210,6 @@ grid, drawn by ``flow/common/layout_image.py``, and
 ``mastic_dpr_mended_route.png`` the same top after its ECO stages, drawn by
 ``flow/common/gds_image.py`` from its final GDS (``mended_route.rst``);
 ``mastic_dpr_close_route.png`` and ``mastic_dpr_tidy_route.png`` are the
-same top after the rounds ``close`` and ``tidy`` (``close_route.rst``).
+same top after the rounds ``close`` and ``tidy`` (``close_route.rst``), and
+``mastic_dpr_clear_route.png`` after the stage ``clear``
+(``clear_route.rst``).
