@@ -151,6 +151,15 @@ loads it. Apart from them, 31 VDD pins read over 1.8%, all at the west
 core edge beside ``g_buffer[1].u_regfile`` (x = 19 um, y = 254 um), the
 worst 1.90%; no VSS pin reads over 1.63% (the register files' macros at
 x = 26 um). The removed stack did not move either rail's worst figure.
+The supply shapes around the 31 pins, read from the database: the
+register file macros stand at x = 22.16 to 30.52 um, and the M1 and M2
+rails of the strip west of them run from x = 2.16 to 19.548 um (those
+east of them start at 33.156 um). Between y = 244 and 264 um those rails
+climb to M7 only at x = 6.8 um (VDD) and 5.9 um (VSS), 37 stacks each;
+the next straps, at 23.0 and 22.1 um, lie over the macros' halo and the
+macros, where there is no rail to land on, and the stacks beyond them
+stand at 39.2 and 38.3 um. The pins at x = 19 um are thus fed along
+12.7 um of rail from one side.
 
 4. Own checks
 =============
