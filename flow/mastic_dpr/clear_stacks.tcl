@@ -41,87 +41,10 @@ proc um {v} {
 }
 
 # ----------------------------------------------------------------------------
-# The marker report
-# ----------------------------------------------------------------------------
-
-proc read_markers {path} {
-  if {![file readable $path]} {
-    utl::error FLW 980 "clear_stacks: marker report $path not found"
-  }
-  set markers {}
-  set fh [open $path r]
-  set type ""
-  set srcs {}
-  set n 0
-  while {[gets $fh line] >= 0} {
-    incr n
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {[regexp {^violation type: (.+)$} $line -> t]} {
-      set type [string trim $t]
-      set srcs {}
-    } elseif {[regexp {^\s+srcs:\s*(.*)$} $line -> s]} {
-      set srcs [regexp -all -inline {\S+} $s]
-    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-                 $line -> x0 y0 x1 y1 layer]} {
-      if {$type eq ""} {
-        utl::error FLW 981 "clear_stacks: $path line $n: bbox without a violation type"
-      }
-      lappend markers [list $type $srcs $x0 $y0 $x1 $y1 $layer]
-      set type ""
-      set srcs {}
-    } else {
-      utl::error FLW 982 "clear_stacks: $path line $n does not parse: $line"
-    }
-  }
-  close $fh
-  return $markers
-}
-
-# ----------------------------------------------------------------------------
 # Stacks
 # ----------------------------------------------------------------------------
 
-# Layer names of a special box: its layer, or a via's bottom and top layers
-proc box_layers {sb} {
-  if {![$sb isVia]} {
-    return [list [[$sb getTechLayer] getName]]
-  }
-  set v [$sb getBlockVia]
-  if {$v eq "NULL"} {
-    set v [$sb getTechVia]
-  }
-  return [list [[$v getBottomLayer] getName] [[$v getTopLayer] getName]]
-}
-
-set stack_layers {M3 M4 M5 M6}
-
-# The supply net's pads (short shapes on M3 to M6) that come within
-# 0.1 um of the marker
-proc pads_near {net layer x0 y0 x1 y1} {
-  global dbu
-  set reach [expr {round(0.1 * $dbu)}]
-  set found {}
-  foreach sw [$net getSWires] {
-    foreach sb [$sw getWires] {
-      if {[$sb isVia]} {
-        continue
-      }
-      if {[[$sb getTechLayer] getName] ne $layer} {
-        continue
-      }
-      if {[$sb getDX] > 2 * $dbu || [$sb getDY] > 2 * $dbu} {
-        continue
-      }
-      if {[$sb xMax] + $reach > $x0 && [$sb xMin] - $reach < $x1 &&
-          [$sb yMax] + $reach > $y0 && [$sb yMin] - $reach < $y1} {
-        lappend found $sb
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] markers.tcl]
 
 # Every shape of the stack whose pad is given: the net's special boxes
 # inside the pad's column (0.05 um either side) and row (0.06 um either
@@ -192,22 +115,7 @@ foreach marker $markers {
   set y0 [expr {round($my0 * $dbu)}]
   set x1 [expr {round($mx1 * $dbu)}]
   set y1 [expr {round($my1 * $dbu)}]
-  set supply {}
-  set signal {}
-  foreach src $srcs {
-    if {![regexp {^net:(.+)$} $src -> name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 986 "clear_stacks: net $name of a marker not found"
-    }
-    if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
-      lappend supply $net
-    } else {
-      lappend signal $net
-    }
-  }
+  lassign [marker_nets $block $srcs] supply signal
   set where "$type on $layer at ($mx0, $my0) - ($mx1, $my1), [join $srcs { }]"
   if {![string match "*Spacing*" $type] || [lsearch -exact $stack_layers $layer] < 0 ||
       [llength $supply] != 1 || [llength $signal] != 1} {

@@ -2,37 +2,32 @@
 # repair_eco.tcl : repair round of mastic_dpr on its routed extraction
 # ============================================================================
 
-# Follows route_eco.tcl (route mode) and the first timing_eco.tcl round.
-# route_eco.tcl repairs on the SPEF of the wiring as it stood before it
-# routed again, so the nets that its own repairs create carry no parasitics
-# there, and a weak repair buffer on a long new net looks sufficient: the
-# route-mode database missed setup by 367.5 ps behind one HB1xp67 cell
-# (wire17498, 36.5 fF on its output) and had slew misses on 34 pins at the
-# slow corner (runs/top_route_eco.rst 6). This stage repairs again with
-# every net extracted as routed, and routes only what it changes, keeping
-# the router's patches on every other wire:
+# A repair round on the routed database, with every net extracted as
+# routed. Only what the round changes is routed again, so the router's
+# patches on every other wire stay.
 #
 #   1. Timing. Each corner reads REPAIR_ECO_SPEF (the extraction of
-#      6_1_fill.odb as it is read here); the flow SDC is read on the built
-#      tree. repair_design mends slew and capacitance misses; repair_timing
-#      -setup mends setup misses by sizing and threshold swaps only (no new
-#      buffers, whose nets would again carry no parasitics); repair_timing
-#      -hold mends hold misses and paths within REPAIR_ECO_HOLD_MARGIN ps.
+#      6_1_fill.odb as it is read here) and the flow SDC on the built tree.
+#      Slew and capacitance misses are mended by repair_design or by sizing
+#      drivers up (REPAIR_ECO_ELECTRICAL=resize, no new cell), setup misses
+#      by sizing and threshold swaps only, and hold misses and paths within
+#      REPAIR_ECO_HOLD_MARGIN ps by hold buffers. New buffers on new nets
+#      would carry no parasitics in this session and look stronger than
+#      they are, so only hold repair adds cells.
 #   2. Placement. Every cell that the repairs did not add or resize is
-#      LOCKED during detailed_placement and given its status back after it,
-#      so that only new and resized cells move.
-#   3. Routing. The nets of new, moved or resized cells lose their wires and
-#      are routed again by incremental global routing and detailed routing.
-#      The database is written before detailed routing
-#      (6_1_TAG_pre_drt.odb). A detailed route on a routed database can
-#      stop with DRT-1231 (a pin without access point) on a net that the
-#      ECO did not touch (runs/top_route_eco.rst 4); the nets of the pins
-#      listed in REPAIR_ECO_EXTRA_PINS then lose their wires too, and
-#      REPAIR_ECO_RESUME=1 starts again from the written database
-#      (scripts/repair_eco.sh runs that loop).
-#   4. Fill, write 6_1_fill.odb, then extraction to 6_1_TAG_routed.spef
-#      (written after the database, since extraction drops the router's
-#      patches from the wires) for the threshold-swap round that follows.
+#      LOCKED during detailed_placement, so that only new and resized cells
+#      move.
+#   3. Routing. The nets of new, moved or resized cells, and the signal
+#      nets of the previous round's markers, lose their wires and are
+#      routed again by incremental global routing and detailed routing. The
+#      database is written before detailed routing (6_1_TAG_pre_drt.odb).
+#      A detailed route on a routed database can stop with DRT-1231 (a pin
+#      without access point) on a net that the round did not touch; the
+#      nets of the pins listed in REPAIR_ECO_EXTRA_PINS then lose their
+#      wires too, and REPAIR_ECO_RESUME=1 starts again from the written
+#      database (repair_eco.sh runs that loop).
+#   4. Fill, 6_1_fill.odb, then extraction to 6_1_TAG_routed.spef, written
+#      after the database since extraction drops the router's patches.
 #
 # Environment:
 #   REPAIR_ECO_SPEF         SPEF of 6_1_fill.odb as read
@@ -49,38 +44,27 @@
 #   REPAIR_ECO_TAG          name of the round in its files (default rep):
 #                           6_1_TAG_pre_drt.odb, 6_1_TAG_routed.spef,
 #                           6_1_TAG_drc.rpt
-#   REPAIR_ECO_ELECTRICAL   repair_design (default) or resize: mend slew and
-#                           capacitance misses by sizing the driving cells
-#                           up, without new cells (see resize_electrical)
+#   REPAIR_ECO_ELECTRICAL   repair_design (default) or resize
 #   REPAIR_ECO_SETUP_ARGS   more options of repair_timing -setup
 #   REPAIR_ECO_DONT_USE     1: set_dont_use DONT_USE_CELLS before the repairs
-#   REPAIR_ECO_EDITS        a Tcl file of explicit edits (insert_buffer,
-#                           replace_cell), sourced after the parasitics are
-#                           read and before the repairs; its cells count as
-#                           changed like the repairs' own
-#   REPAIR_ECO_REROUTE_NETS net names whose wires are destroyed and routed
-#                           again with the touched nets (router faults left
-#                           on them)
+#   REPAIR_ECO_EDITS        a Tcl file of edits, sourced after the
+#                           parasitics are read and the fillers removed,
+#                           before the repairs; its cells count as changed
+#                           like the repairs' own
+#   REPAIR_ECO_MARKERS      the previous round's detailed-route marker
+#                           report; the signal nets of its markers are
+#                           routed again with the touched nets
 #   REPAIR_ECO_REROUTE_WINDOW  with REPAIR_ECO_REROUTE_PINS: only registers
 #                           within this many um (in x and y) of a changed
 #                           cell (6_1_TAG_changed.txt, written by the first
 #                           start)
 #   REPAIR_ECO_GRT_ARGS     more options of global_route -end_incremental
 #   NUM_CORES               threads
-#
-# The third round (REPAIR_ECO_TAG=rep3, REPAIR_ECO_ELECTRICAL=resize) reads
-# the second round's extraction. The second round's repair_design had again
-# put HB1xp67 buffers on new nets that had no parasitics in its session, and
-# the routed extraction then showed them 192.6 ps slow and over the slew and
-# capacitance limits (runs/top_repair_eco.rst 4 and 5). The third round
-# therefore adds no cell for slew, capacitance or setup: it sizes drivers up
-# on nets whose parasitics are all extracted, and buffer removal is left
-# out (a merged net would have none either). Only hold repair adds cells,
-# next to the endpoints they delay.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] markers.tcl]
 
 set tag rep
 if {[env_var_exists_and_non_empty REPAIR_ECO_TAG]} {
@@ -238,9 +222,8 @@ if {!$resume} {
   # --------------------------------------------------------------------------
   # 1. Timing
   # --------------------------------------------------------------------------
-  # The second round ran without the flow's dont-use list, and its
-  # repair_design chose HB1xp67 buffers, which that list bars (*xp*); a
-  # later round sets it (REPAIR_ECO_DONT_USE=1).
+  # The flow's dont-use list is not loaded in a run session, and
+  # repair_design otherwise picks the HB1xp67 buffers that it bars.
   if {[env_var_equals REPAIR_ECO_DONT_USE 1]} {
     log_cmd set_dont_use $::env(DONT_USE_CELLS)
   }
@@ -261,6 +244,21 @@ if {!$resume} {
   set before_cells {}
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Signal nets of the previous round's markers, read before any edit
+  set marker_net_names {}
+  if {[env_var_exists_and_non_empty REPAIR_ECO_MARKERS]} {
+    set markers [read_markers $::env(REPAIR_ECO_MARKERS)]
+    foreach marker $markers {
+      foreach net [lindex [marker_nets $block [lindex $marker 1]] 1] {
+        if {[lsearch -exact $marker_net_names [$net getName]] < 0} {
+          lappend marker_net_names [$net getName]
+        }
+      }
+    }
+    utl::info FLW 804 "repair_eco: [llength $markers] marker(s) in $::env(REPAIR_ECO_MARKERS),\
+      [llength $marker_net_names] signal net(s) on them"
   }
 
   log_cmd global_route -start_incremental
@@ -352,15 +350,12 @@ if {!$resume} {
     }
   }
   close $stream
-  if {[env_var_exists_and_non_empty REPAIR_ECO_REROUTE_NETS]} {
-    foreach name $::env(REPAIR_ECO_REROUTE_NETS) {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || ![signal_net $net]} {
-        utl::error FLW 976 "repair_eco: net $name of REPAIR_ECO_REROUTE_NETS is not a signal net of the block"
-      }
-      dict set touched $name 1
-      utl::info FLW 977 "repair_eco: net $name routed again (REPAIR_ECO_REROUTE_NETS)"
+  foreach name $marker_net_names {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 805 "repair_eco: net $name of a marker is gone after the repairs"
     }
+    dict set touched $name 1
+    utl::info FLW 806 "repair_eco: net $name routed again (REPAIR_ECO_MARKERS)"
   }
 
   set destroyed 0
@@ -373,9 +368,7 @@ if {!$resume} {
     }
   }
   utl::info FLW 965 "repair_eco: wires of $destroyed nets destroyed for routing again"
-  # REPAIR_ECO_GRT_ARGS: more options of the incremental global route's end
-  # (the tidy round: -allow_congestion and -congestion_report_file, since
-  # its end stopped with GRT-0116; see runs/close_route.rst 5)
+  # The tidy round's end stops with GRT-0116 without -allow_congestion
   set grt_args {}
   if {[env_var_exists_and_non_empty REPAIR_ECO_GRT_ARGS]} {
     set grt_args $::env(REPAIR_ECO_GRT_ARGS)
@@ -412,11 +405,10 @@ if {[env_var_exists_and_non_empty REPAIR_ECO_EXTRA_PINS] && [file exists $::env(
 }
 utl::info FLW 968 "repair_eco: $extra more nets' wires destroyed for pins without access point"
 
-# Nets of the register pins named in REPAIR_ECO_REROUTE_PINS (pin names,
-# such as SE) lose their wires too. Both DRT-1231 stops seen on this
-# database, in two runs, were on scan-enable pins of queue registers, on
-# nets that the ECO did not touch (runs/top_repair_eco.rst); routing every
-# scan-enable net from the start gives each of those pins access points.
+# Nets of the register pins named in REPAIR_ECO_REROUTE_PINS lose their
+# wires too. DRT-1231 stops have come on scan-enable pins of untouched
+# registers; routing their nets from the start gives those pins access
+# points.
 set pin_nets 0
 set reroute_pins {}
 if {[env_var_exists_and_non_empty REPAIR_ECO_REROUTE_PINS]} {
