@@ -85,6 +85,12 @@ partition_rebuild_3      routed, GDS,   +18.1    0         +2.56  0        0    
                          signoff
 top_mended               global route   -97.0    -1.66     +15.0  0        --    54     --
 top_mended_sized         global route   +0.01    0         +15.0  0        --    54     --
+partition_clean          routed, GDS,   +18.3    0         +2.75  0        0     48.3   127,797
+                         ECO (flow's
+                         figures)
+top_clean                routed, final  -99.4    -0.27     -117.8 0        3     53.9   52,829
+                         report (flow's                                    (M3)
+                         figures)
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -192,6 +198,13 @@ Records:
   check clean, ``rtl`` and ``equiv`` proved with the partitions' ``scan_in``
   pins held) and own checks after it.
 
+- ``clean_build.rst`` covers both levels built from an empty build folder
+  with the repair rounds that take their edits from the layout: the marker
+  test, the partition (``partition_clean``, the same figures as
+  ``partition_rebuild_2``) and the top through detailed routing and its
+  final report before any repair (``top_clean``, on the flow's own
+  parasitics and both corners in one session, not a ``signoff`` run).
+
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``close_route.rst`` 6, which the run
 of ``clear_route.rst`` 3 wrote again unchanged), for the
@@ -213,3 +226,6 @@ grid, drawn by ``flow/common/layout_image.py``, and
 same top after the rounds ``close`` and ``tidy`` (``close_route.rst``), and
 ``mastic_dpr_clear_route.png`` after the stage ``clear``
 (``clear_route.rst``).
+``mastic_dpr_clean_route.png`` is the top built from an empty build
+folder, routed, before any repair round, drawn by
+``flow/common/gds_image.py`` from its final GDS (``clean_build.rst``).
