@@ -91,6 +91,10 @@ partition_clean          routed, GDS,   +18.3    0         +2.75  0        0    
 top_clean                routed, final  -99.4    -0.27     -117.8 0        3     53.9   52,829
                          report (flow's                                    (M3)
                          figures)
+partition_clean_signoff  routed, GDS,   +18.1    0         +2.56  0        0     48.3   --
+                         ECO, whole
+                         signoff
+                         (build B)
 ======================== ============== ======== ========= ====== ======== ===== ====== =======
 
 Records:
@@ -198,12 +202,15 @@ Records:
   check clean, ``rtl`` and ``equiv`` proved with the partitions' ``scan_in``
   pins held) and own checks after it.
 
-- ``clean_build.rst`` covers both levels built from an empty build folder
-  with the repair rounds that take their edits from the layout: the marker
-  test, the partition (``partition_clean``, the same figures as
-  ``partition_rebuild_2``) and the top through detailed routing and its
-  final report before any repair (``top_clean``, on the flow's own
-  parasitics and both corners in one session, not a ``signoff`` run).
+- ``clean_build.rst`` covers two builds of both levels from an empty
+  build folder with the repair rounds that take their edits from the
+  layout, alike figure for figure as far as both ran: the marker test,
+  the partition (``partition_clean``, the same figures as
+  ``partition_rebuild_2``) and its whole ``signoff`` run, SIGNOFF OPEN
+  with only ``size`` and ``rtl`` open (``partition_clean_signoff``), and
+  the top through detailed routing, its final report before any repair
+  (``top_clean``, on the flow's own parasitics and both corners in one
+  session, not a ``signoff`` run) and the branch stage.
 
 ``signoff.csv`` holds both levels' main figures as ``signoff run
 --record`` wrote them (the top's from ``close_route.rst`` 6, which the run
@@ -227,5 +234,5 @@ same top after the rounds ``close`` and ``tidy`` (``close_route.rst``), and
 ``mastic_dpr_clear_route.png`` after the stage ``clear``
 (``clear_route.rst``).
 ``mastic_dpr_clean_route.png`` is the top built from an empty build
-folder, routed, before any repair round, drawn by
+folder (build A; build B's route has the same counts and markers), routed, before any repair round, drawn by
 ``flow/common/gds_image.py`` from its final GDS (``clean_build.rst``).
